@@ -1,0 +1,223 @@
+=========================
+harlech-sgw design review
+=========================
+
+Before design work the plan was checked by reviewers who had no part in it and had
+only the requirements and the plan. They worked concrete cases through it by
+reading and arithmetic, recomputed its budgets, and reported only faults that they
+could show with a failing case. The plan was fixed for each fault. Later changes to
+the architecture get the same review, and rows S1 to S6 come from the review of
+those changes. A row is open until the run that covers it passes, and a fix that
+is only a rule of the specification is marked specified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - All eight EUs send 1-register messages, four to each port. With one
+       request held per partition and registered pins on both sides of the
+       spine, a partition's loop from grant to next request is 5 to 7 cycles,
+       so a port carries 0.57 to 0.8 registers a cycle. A stale ``out_req``
+       can also be granted twice.
+     - serious
+     - Requests are posted ahead into 4-deep queues at the arbiters and
+       granted in order. Both arbiters share one beat window per partition,
+       and the next message's first beat is staged.
+     - test=split (at least 99% on both ports, each message sent once, a
+       4-beat sampler message followed by an L1 message from one partition),
+       test=workload
+     - open
+   * - R2
+     - A response at byte offset 16 needs one write more than it has beats.
+       With all responses through the SRAMs, the last write lands 8 cycles
+       after its last beat, over the bound of 7.
+     - serious
+     - Bypass of the response buffer when nothing older waits and the GRF port
+       is free, first write in cycle 6 and tail in cycle 7. Latency is counted
+       for each write from its last beat.
+     - test=latency (``response_latency_cycles`` at most 7)
+     - open
+   * - R3
+     - Thread 0 sends four descriptors with sources r20 to r35 in cycles 0 to
+       3. Gather reads r32 near cycle 13, but the scoreboard covered only
+       destinations, so the EU may write r32 in cycle 4 and the message
+       carries the new value.
+     - serious
+     - The answer also covers the source range of each accepted descriptor
+       until its last gather read returns.
+     - test=hazard (the payload holds the old r32, and no EU write hits a
+       source still to be gathered)
+     - open
+   * - R4
+     - With nothing in flight and every EU querying each cycle, which counts as
+       idle, a query term in the root gate's enable keeps about 40,000 flops
+       clocked, roughly 40 mW, far over 15% of full load.
+     - serious
+     - Queries do not open the gate. The query and answer registers and an
+       any-valid flag run on the ungated clock.
+     - idle power, with a query every cycle and no message in flight
+     - open
+   * - R5
+     - Credit counters fixed at 16, with a credit back after 32 cycles, give
+       about 40% load. A core reset alone with 10 beats held at the sampler
+       sets the counter to 16, the sampler returns 10 more and the counter
+       overflows, and held responses land in new entries.
+     - serious
+     - Counters reset to 0 and each receiver returns its depth after its
+       reset. ``core_rst_n`` also resets the sampler and L1 port logic. A
+       response to a free entry is dropped and counted.
+     - test=credits, test=core_reset (reset in mid-traffic, a descriptor in the
+       first cycle after release, overflow checked at the receivers, no stale
+       tag at the GRF)
+     - open
+   * - R6
+     - At power-up the root gate's enable has no reset term and random
+       in-flight state, so the gated flops are not reset. Four-state
+       simulation shows X on ``desc_ready`` and ``sb_busy``, and MBIST stops
+       after its start cycle.
+     - serious
+     - The enable includes the registered reset and MBIST busy as well as
+       ``scan_mode``. A reset lasts at least 16 cycles.
+     - four-state reset simulation, random-start netlist runs, test=mbist on
+       the final netlists
+     - open
+   * - R7
+     - The lockup latch at the end of a partition segment opens on the falling
+       edge, 2.5 ns into the shift cycle, so a ``scan_out`` budget of half the
+       period leaves about -0.13 ns of slack in all three modes.
+     - serious
+     - The budget follows the real crossing. With the latches moved to the top
+       (S2), ``scan_out`` is launched by a flop at the rising edge and has half
+       the shift period. Its functional paths carry a written exception.
+     - partition timing on ``scan_out`` in all three modes, flat timing of
+       the shift crossings
+     - open
+   * - R8
+     - At 114 x 88 um and 53% utilization, 1,622 um2 remain for 22,000
+       non-flop cells after the scan flops and SRAMs, 0.074 um2 a cell, less
+       than the smallest two-input gate.
+     - serious
+     - Outline about 120 x 94 um and die about 524 x 262 um, derived again
+       from the first synthesis.
+     - utilization, on the placed partition and at 53% on the routed one
+     - open
+   * - R9
+     - Wake-up registers on the root net ahead of the gate see the clock 100
+       to 150 ps before the gated flops. As port registers they break the port
+       skew and the 100 ps flat skew, and they need hold padding.
+     - serious
+     - The enable registers are balanced to the gated tree. The enable
+       launched at the leaves still has about 500 ps of slack at the gate.
+     - clock skew and insertion, flat timing (enable setup at SS), port skew
+       at sign-off
+     - open
+   * - R10
+     - Idle power held only at the typical corner passes while SS fails,
+       because SLVT leakage is about 6 times higher at SS and 100 C.
+     - serious
+     - The idle ratio is held at SS, with the typical figure reported beside
+       it.
+     - idle power at SS and at the typical corner
+     - specified
+   * - R11
+     - North-south wires were planned across the SRAM row on M6, which runs
+       east-west. Only M5 crosses the macros, about 855 usable tracks for 700
+       to 900 nets.
+     - minor
+     - Only M5 is counted over the macros, and the gaps between the pairs,
+       which carry M3 as well, are sized from the congestion map.
+     - global-route congestion over the SRAM row, no overflow
+     - open
+   * - R12
+     - The chain estimate left out the top's registers. At ``ENTRIES`` = 48 a
+       chain reaches about 1,495 flops, and phase 0 carries about 32% of all
+       flops.
+     - minor
+     - The chain length includes the top's share and is recomputed when
+       ``ENTRIES`` is set, about 1,375 at 32.
+     - chain check, scan shift simulation
+     - specified
+   * - R13
+     - 180 ps from the partition's clock pin to its flops is too short for a
+       gate and four to five buffer levels of RVT clock cells at SS.
+     - minor
+     - Split into 340 ps for the top and 240 ps for the partition, with LVT
+       clock cells.
+     - clock skew and insertion, flat at SS
+     - open
+   * - R14
+     - At ``ENTRIES`` = 16 with 1-register messages an entry lives about 57
+       cycles, so 16 entries carry barely more than the 0.25 messages a cycle
+       that full load needs.
+     - minor
+     - The entry lifetime is derived in the specification and the throughput
+       is measured at 16 and 48.
+     - test=workload at ``ENTRIES`` = 16 and 48
+     - specified
+   * - S1
+     - With one request queue per partition, a head request waiting for one
+       port holds back the requests behind it for the other. At random
+       destinations each port carries at most 93.75%, under the 99% goal.
+     - serious
+     - A 4-deep queue for each partition and destination, 16 in all, and
+       grants per destination (``out_grant_dest``).
+     - test=workload (random destinations, at least 99% on both ports),
+       test=split
+     - open
+   * - S2
+     - A negative-level latch from phase 3 into the ``scan_clk0`` registers
+       opens after their edge. It adds a stage in shift but not in capture, so
+       each change between the two repeats one bit and loses another. From
+       phase 1 the same latch leaves 1.25 ns.
+     - serious
+     - Lockup latches in the top, negative-level between the partitions and
+       positive-level on the second partition's clock before the ``scan_clk0``
+       registers. From phase 3 the 1.25 ns of the phase spacing remains and is
+       closed in the top's shift timing.
+     - scan shift simulation with a capture between shifts, chain check, flat
+       timing in shift
+     - open
+   * - S3
+     - The any-valid flag covered only scoreboard entries. A message that
+       expects no response holds no entry, so while only such messages are in
+       flight a query of their sources is answered not busy before gather has
+       read them.
+     - serious
+     - The flag also covers descriptors with gather reads outstanding.
+     - test=hazard (sources of a message without response)
+     - open
+   * - S4
+     - The credit inputs ran on the spine's gated clock. Credits returned after
+       the last message arrive while that clock is stopped and are lost, and
+       the port stalls for good once its credits run out.
+     - serious
+     - Credit input registers and counters run on the ungated core clock.
+     - test=credits (credits returned while the block is idle)
+     - open
+   * - S5
+     - The block's logic stays in reset for a few cycles after ``core_rst_n``
+       rises, and the receivers' initial credits can arrive in that time and
+       be lost.
+     - serious
+     - By an integration rule, a receiver returns no credit before the 8th
+       rising edge of ``core_clk`` after the release.
+     - test=core_reset, test=credits (the bench receivers keep the rule)
+     - specified
+   * - S6
+     - An MBIST start while messages are in flight lets the engine overwrite
+       payload and response SRAMs that still hold them. A start written before
+       a core reset could also run after it, while new traffic starts.
+     - serious
+     - A start blocks new descriptors and the engine waits until the partition
+       is empty. The core side starts on a rising edge of the synchronized
+       request, and its synchronizer resets to 1.
+     - test=mbist (start with messages queued), test=core_reset (start across
+       a reset is not run)
+     - open

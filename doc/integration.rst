@@ -1,0 +1,193 @@
+=============================
+harlech-sgw integration notes
+=============================
+
+The block ``sgw`` is delivered as a hard block of about 524 x 262 um for one GPU
+cluster. It connects to the cluster's eight EUs on its north and south edges and
+to the sampler, the L1 data port, the register bus and the tester on its west
+edge. Port formats, protocols and the register map are in the interface
+specification.
+
+Clocks
+======
+
+The block generates no clock. All clock gates and clock multiplexers are inside
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 16 36
+
+   * - Clock
+     - Source
+     - Frequency
+     - Entry
+   * - ``core_clk``
+     - cluster clock tree
+     - 1.0 GHz
+     - middle of the north edge
+   * - ``reg_clk``
+     - register bus clock, asynchronous to ``core_clk``
+     - 100 MHz
+     - northwest corner
+   * - ``scan_clk0`` to ``scan_clk3``
+     - tester
+     - 200 MHz
+     - northwest corner
+
+The insertion delay of ``core_clk`` from its port to the flops is at most 595 ps at
+SS, and the delivered Liberty gives the figure that the cluster's tree balances
+against. In shift the scan clocks rise at 0, 1.25, 2.5 and 3.75 ns of the 5 ns
+period. In capture they must arrive at the block's pins aligned, because inside
+the block they are matched to within 20 ps. ``scan_mode`` is held at 1 for the
+whole test and at 0 in functional operation, and it must not change while the
+clocks run.
+
+Resets
+======
+
+``core_rst_n`` and ``reg_rst_n`` come from the cluster's reset controller. They may
+be asserted asynchronously and are released into their domains by the block's
+synchronizers. Either may be asserted alone, and the other domain goes on working.
+What each reset clears, and the rules that the cluster must keep, are given in
+the interface specification, sections Resets and Integration rules. In short, a
+reset lasts at least 16 cycles of its domain's running clock, ``core_rst_n`` also
+resets the port logic of the sampler and L1, which drop their outstanding requests
+and return their buffer depth in credits (4 to 255) from the 8th ``core_clk`` edge
+after the release, and every request gets the number of response beats that its header
+gives.
+
+In shift and capture the port resets act on the logic directly, bypassing the
+synchronizers, so the tester controls them like any other input.
+
+Scan
+====
+
+The block has 32 scan chains of at most 1,500 flops each, about 1,375 at
+``ENTRIES`` = 32 (``CONFIG[7:0]``). The exact length of each chain is read from
+the stitched netlist. The lockup latches add no shift cycle, so a chain shifts in
+as many cycles as it has flops.
+
+Shift runs at 200 MHz with ``scan_mode`` = 1 and ``scan_en`` = 1, and the four
+phases staggered by 1.25 ns. Capture runs with ``scan_en`` = 0 and the four
+clocks aligned. Each chain starts in a partition on phase 0 or phase 2 and ends
+in the top's registers on ``scan_clk0``. The tester must time each ``scan_in``
+bit against the clock of its chain's first partition, and the ``scan_out`` bits
+against ``scan_clk0``, with the 2.5 ns budget of the interface specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - First partition
+     - ``scan_in`` timed on
+     - ``scan_out`` timed on
+   * - 0 to 7
+     - ``u_partition0``
+     - ``scan_clk0``
+     - ``scan_clk0``
+   * - 8 to 15
+     - ``u_partition5``
+     - ``scan_clk2``
+     - ``scan_clk0``
+   * - 16 to 23
+     - ``u_partition6``
+     - ``scan_clk0``
+     - ``scan_clk0``
+   * - 24 to 31
+     - ``u_partition3``
+     - ``scan_clk2``
+     - ``scan_clk0``
+
+About 32% of the block's flops switch on the ``scan_clk0`` edge in shift, the
+largest share on one edge. The shift load of the IR results is the average power
+over the shift period.
+
+MBIST
+=====
+
+MBIST tests all 64 SRAMs through the register port. Each partition runs March C-
+with two data backgrounds on its 8 SRAMs once it is empty. The procedure is:
+
+1. Read ``STATUS`` until bit 8 is 1 (core domain out of reset).
+2. Write 1 to ``MBIST_CTRL``. New descriptors are refused from then on.
+3. Read ``MBIST_CTRL`` until bit 0 is 0, which shows that the core domain has taken
+   the start.
+4. Read ``MBIST_STATUS`` until bits [7:0] are all 1. After an earlier run, first
+   wait for them to read 0, because the cleared done bits reach the register
+   domain through separate synchronizers.
+5. Bit 8 of ``MBIST_STATUS`` is 1 when all SRAMs passed. Otherwise
+   ``MBIST_FAIL0`` and ``MBIST_FAIL1`` name the failing SRAMs.
+
+A partition starts its test only when its messages in flight have completed, so
+the sampler and L1 must go on returning credits and responses until step 4 ends.
+The partitions accept descriptors again as soon as their test is done. A core
+reset during a run clears the results, and the start is not repeated after it.
+
+Delivered views
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Content
+   * - LEF
+     - abstract of ``sgw`` for the cluster, and of ``sgw_partition`` as used in
+       the top
+   * - Liberty
+     - both levels, at SS (0.63 V, 100 C) for setup, FF for hold, and typical
+       for power
+   * - netlist
+     - Verilog of both levels, with the scan chains stitched
+   * - SPEF
+     - both levels, at each corner
+   * - SDC
+     - both levels, one file for each mode (func, shift, capture)
+   * - GDS
+     - both levels, the top merged with the partitions
+   * - IR results
+     - static drop for the functional and the shift load at 1.25 times the
+       worse of the two
+
+The SRAM macro has a typical timing view only and no layout in the kit. Timing
+through the SRAMs in the delivered Liberty is therefore an estimate, and the
+GDS holds the macro cells empty, so the macros' layout must be merged and
+checked by the cluster when it becomes available.
+
+Power and bumps
+===============
+
+The block has one supply pair, VDD and VSS. M8 and M9 carry only the block's power
+mesh, so the cluster must not route signals over the block. Bumps sit on a 50 um
+grid over the whole block, about 10 by 5 sites, alternating VDD and VSS, and each
+bump feeds the M9 strap below it. Static IR drop inside the block is held to 3%
+per rail at 1.25 times the worse of the full-load functional power and the shift
+power, counting each SRAM at 1.5 mW (an estimate). With no message in flight and
+the register port quiet, the standard-cell power is at most 15% of full load.
+
+Pin sides
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edge
+     - Ports
+   * - north
+     - ``eu0_`` to ``eu3_``, each group above its partition (columns 0 to 3 from
+       the west), and ``core_clk`` at the middle
+   * - south
+     - ``eu4_`` to ``eu7_``, each group below its partition
+   * - west
+     - ``smp_`` and ``l1_`` ports at the spine, between the two rows
+   * - northwest corner
+     - register port, ``reg_clk``, the resets, the scan clocks and the other
+       scan ports
+   * - east
+     - none
+
+Within each EU group the pins run from west to east as descriptor, scoreboard,
+GRF read and GRF write.

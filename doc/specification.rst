@@ -1,0 +1,686 @@
+=========================
+harlech-sgw specification
+=========================
+
+harlech-sgw is the send and message gateway of one GPU cluster. It sits between
+the eight execution units (EUs) of the cluster and the cluster's shared sampler
+and L1 data port. For each send it takes a 64-bit descriptor from an EU, gathers
+the payload from that EU's general register file (GRF), queues the message and
+sends it to the sampler or to L1. Responses come back tagged. They are routed to
+the partition that sent the request and scattered into the EU's GRF through a
+byte crossbar. A scoreboard in each partition tells the EU's issue stage which
+registers a message in flight has still to read or write.
+
+The block is built in ASAP7 at a 1.0 GHz core clock. The port formats and
+protocols are given in the interface specification, and the cluster's side in the
+integration notes.
+
+Levels and sizes
+================
+
+The block has two levels. The partition (``sgw_partition``) serves one EU and is
+hardened once and placed eight times. The top (``sgw``) holds arbitration, tag
+routing, the register port, MBIST control and scan control, and is laid out with
+the eight partitions as hard macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Flip-flops (plan)
+     - Macros
+   * - partition
+     - ``sgw_partition``
+     - ``u_partition0`` to ``u_partition7``
+     - 27,000
+     - about 5,000
+     - 8 ``fakeregfile_64x64``
+   * - top
+     - ``sgw``
+     - 1
+     - 13,000
+     - about 4,000
+     - the 8 partitions
+
+Eight partitions and the top come to about 229,000 cells and 64 SRAM macros. The
+sizing parameter is ``ENTRIES``, the number of in-flight entries in one
+partition's scoreboard (planned 32, allowed 16 to 48). It is a constant of the
+package ``sgw_pkg``, because neither the testbench nor the top may override a
+parameter of a hardened block. ``ENTRIES`` is set at the first synthesis so that
+the total comes nearest 229,000 cells, and the estimates in this document are
+then corrected from that count. The design is not padded or cut to reach it.
+Each partition also has 16 descriptor slots (``DESC_SLOTS``).
+
+The SRAM is the kit's ``fakeregfile_64x64``, with 64 words of 64 bits and
+separate read and write ports. It measures 8.36 x 28.0 um and has all signal pins
+on M4 along its left edge and its supply stripes on M4. The kit has no simulation model and no GDS for it,
+so the project's model follows the pins of the LEF and the flow accepts the empty
+GDS. Its Liberty has a typical view only (218 ps clock to data, 50 ps setup and
+hold), so paths through it carry the 10% typical-view derate and figures that
+rest on it are marked as estimates. Each SRAM is instantiated
+through the wrapper ``sgw_sram_64x64``, which also holds the MBIST multiplexers.
+An address presented in cycle c is registered by the macro at the end of c, and
+the data is valid in cycle c+1.
+
+Partition
+=========
+
+Sends flow from the EU edge (north in the R0 view) to the spine edge (south), and
+responses flow back from the spine edge to the EU edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Unit
+     - Module
+     - Function
+   * - gather
+     - ``sgw_send``
+     - Walks the strided source region of an accepted descriptor, reads one GRF
+       register a cycle over the 256-bit read port (read latency 2 cycles) and
+       packs the selected dwords into 256-bit payload registers.
+   * - send queue
+     - ``sgw_send``
+     - Holds 16 descriptor slots in flops and the payload in 4 SRAMs (64
+       registers, 4 per slot). Issues in order within each of the 8 threads and
+       round robin across threads, and posts requests to the top ahead of their
+       grants.
+   * - scoreboard
+     - ``sgw_response``
+     - ``ENTRIES`` entries in flops, each with thread, destination register
+       range, byte offset, response length and beats received. Answers the
+       dependency query and frees an entry on its last GRF write.
+   * - response path
+     - ``sgw_response``
+     - Input register, bypass or response buffer (4 SRAMs, 64 registers, first
+       in first out), a two-stage 32 x 32 byte crossbar and the GRF write
+       register with 32 byte enables.
+   * - MBIST
+     - ``sgw_mbist``
+     - March C- engine for the partition's 8 SRAMs at the core clock.
+   * - root clock gate
+     - ``sgw_partition``
+     - Gates the partition's clock when nothing is in flight. The descriptor
+       intake, the query and answer registers and the reset register also sit
+       in ``sgw_partition``.
+
+Descriptor acceptance
+---------------------
+
+A descriptor is accepted only when a descriptor slot is free and, for a message
+that expects a response, a scoreboard entry and space in the response buffer are
+free too. No descriptor is accepted while MBIST is pending or running, or while
+the partition is in reset. Response buffer space is reserved at acceptance, so a
+response can always be written and the partition does not stall response beats.
+``eu_desc_ready`` is a register output. It is set only when the next
+acceptance is certain to find all of these resources, counting an acceptance in
+the current cycle, so descriptors can be accepted on consecutive cycles.
+
+A message carries 1 to 4 payload registers and expects 0 to 4 response registers.
+Slot s owns the payload SRAM addresses {s, k} for k = 0 to 3.
+
+Scoreboard
+----------
+
+The query is registered at the EU edge, compared against all entries and all
+descriptor slots in the next cycle, and answered from a register in the cycle
+after. A query range is busy when it overlaps, in the same thread, the
+destination range of a valid entry or the source range of an accepted descriptor
+whose last gather read has not yet returned. Sources are covered because the EU
+must not overwrite a register that is still to be sent. A byte offset counts in
+the range, so a 2-register response at byte offset 16 of r10 covers r10 to r12.
+
+The query register, the answer register and an any-valid flag run on the
+ungated clock. The flag is set while any entry is valid or any slot has gather
+reads outstanding. A query therefore does not open the root clock gate, and it is
+answered not busy while nothing is in flight. The flag covers messages that
+expect no response, which hold no entry.
+
+Response path
+-------------
+
+A beat goes straight from the input register into the crossbar when nothing older
+is waiting and the GRF port is free. Otherwise it is written into the response
+buffer in cycle 3 and read out in arrival order when the crossbar pipeline frees.
+The first crossbar stage rotates the beat by the destination byte offset and the
+second merges it with the tail of the beat before. A destination at a byte offset
+needs one more GRF write than it has beats. A pending tail is written alone
+when the next beat into the crossbar belongs to another entry.
+
+Latency is counted for each GRF write from the cycle in which the last beat that
+it carries is taken at the block's port (cycle 0). Without contention each write
+is accepted by the end of cycle 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 30 26
+
+   * - Cycle
+     - Bypass path
+     - Buffered path
+     - Place
+   * - 1
+     - port register, tag decode, collision arbitration
+     - same
+     - top, west end of the spine
+   * - 2
+     - spine register
+     - same
+     - top, middle of the spine
+   * - 3
+     - partition input register
+     - same, then response buffer write
+     - partition, spine edge
+   * - 4
+     - crossbar stage 1
+     - response buffer read when the pipeline frees
+     - partition
+   * - 5
+     - crossbar stage 2
+     -
+     - partition, north half
+   * - 6
+     - GRF write register drives the port, write accepted with ready
+     -
+     - partition, EU edge
+   * - 7
+     - tail write of an offset destination
+     -
+     - partition, EU edge
+
+The table fixes the cycles of the SRAM accesses, so further pipelining cannot
+be added. Long paths in these stages are closed by restructuring logic and by
+placement. The response buffer's read timing rests on the typical-only SRAM view
+and is an estimate until a slow view exists.
+
+MBIST engine
+------------
+
+Each partition runs March C- on its 8 SRAMs at once, at the core clock, with two
+data backgrounds (all zeros and all ones, then ``64'h5555...`` and
+``64'hAAAA...``). The elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
+down(r1,w0) and up(r0), which is 1,280 operations on each SRAM for both
+backgrounds. A start first blocks new descriptors. The engine starts when the
+partition is empty (no slot, entry, response beat or buffered beat in use). It
+then owns the SRAMs through the wrappers' multiplexers, sets ``mbist_done`` at
+the end with a sticky fail bit per SRAM, and releases the partition to accept
+descriptors again.
+
+Root clock gate
+---------------
+
+The partition's clock root is an integrated clock gate (wrapper
+``sgw_clock_gate``). Its enable is the OR of four registered terms: reset
+active, MBIST pending or running, anything in flight, and a descriptor or
+response beat that arrived in the cycle before. ``scan_mode`` drives the gate's
+test enable, so the gate is open in shift and capture. The enable's registers,
+the query and answer registers, the descriptor input register and the response
+input register run on the ungated clock. These ungated registers are balanced to
+the gated tree rather than clocked early, because a register ahead of the gate
+arrives 100 to 150 ps before the gated flops and would break the port skew. The
+timing of the enable is derived under Budgets.
+
+Top
+===
+
+The top's logic lies in the spine between the two rows of partitions. The ports
+of the sampler and L1 are at its west end.
+
+Request queues, arbiters and credits
+------------------------------------
+
+A partition posts a request (``out_req`` with destination and beat count) each
+time the payload of a message is complete. It may have at most 4 requests posted
+and not yet granted for each destination. The top keeps a 4-deep request queue
+for each partition and destination (16 queues) near the west end of the spine.
+One request queue per partition would let a head request for one port hold back
+the requests behind it for the other.
+
+For each destination a round-robin arbiter chooses among the partitions whose
+queue for it is not empty and grants the head message whole. It grants only when
+the port's credit counter covers all beats of the message, the partition's beat
+window is free, and the message's first beat can follow the last beat of the
+message before on that port. The two arbiters share one beat window per
+partition, so two messages of one partition do not overlap on its ``out_data``.
+Grants to one partition and destination come back in request order. A port thus
+carries one register a cycle while any partition has a request for it.
+
+Credits count register beats. The counters reset to 0, add one for each cycle
+in which the receiver's credit input is high, and are charged for a whole
+message at its grant. After each reset the sampler and L1 return their buffer
+depth. The credit input registers and the counters run on the ungated core
+clock, so credits that return after the last message are counted while the
+spine's clocks are stopped.
+
+Spine multiplexers
+------------------
+
+A granted partition drives its beats on consecutive cycles, starting 3 cycles
+after the grant reaches its pin, and has the first beat of its next message
+already staged. The beats pass a pipelined AND-OR multiplexer along the spine
+that ends in the port's output register. The round trip from a posted request to
+its first beat at the partition is about 8 cycles, which the posted queues hide.
+
+Response routing
+----------------
+
+Each response stream is registered at the west end of the spine, where its tag
+is decoded. ``tag[15:13]`` names the partition and ``tag[5:0]`` the entry. A
+partition takes one beat a cycle and does not stall. When the beats at the head of
+both streams name the same partition, one of them goes and the other waits, with
+the priority alternating, and the waiting stream's ready falls. A beat whose
+entry is free, or has already received all its beats, is dropped in the
+partition and counted.
+
+Register port
+-------------
+
+The register port and register file run on ``reg_clk``. They hold the
+identification and configuration, the scratch register, MBIST control and results,
+the drop count and status. Control that crosses into the core domain goes through
+two-flop synchronizers (wrapper ``sgw_sync``) as levels or as a request and
+acknowledge handshake.
+
+MBIST control
+-------------
+
+A write to ``MBIST_CTRL`` raises a request that crosses into the core domain by
+handshake. The core side starts the engines of all partitions on a rising edge of the
+synchronized request. Its synchronizer and edge register reset to 1, so a start
+written before a core reset is not run after it. The 8 done bits and 64 fail bits
+are synchronized back into the register domain.
+
+Scan
+----
+
+The top holds the 64 lockup latches of the chains (described under Test), the
+top's scan registers on ``scan_clk0``, and the buffer tree that distributes
+``scan_en``. The four scan clocks run as matched trunks from the northwest corner
+to the clock multiplexers, so that in capture they arrive within 20 ps of each
+other and capture hold is fixed without touching functional paths.
+
+Clock multiplexers
+------------------
+
+Each partition's clock is chosen by a multiplexer (wrapper ``sgw_clock_mux``)
+next to its ``clk`` pin. It selects ``core_clk`` in functional mode and the
+partition's scan phase when ``scan_mode`` is high. The top's core-domain and
+register-domain registers take ``scan_clk0`` in the test modes through separate
+multiplexers. The spine has root clock gates with the same enable rules as the
+partitions, and all clock gates are forced open by ``scan_mode``.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous at the ports.
+Each is released into its domain through a reset synchronizer
+(``sgw_reset_sync``) of two flops. All other registers use a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. In the test modes the raw port
+reset bypasses the synchronizer. Each partition registers its ``rst_n`` pin before
+use. What each reset does is given in the interface specification, section
+Resets.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``core_clk``
+     - 1.0 ns
+     - the partitions and the top's core domain, in functional mode
+   * - ``reg_clk``
+     - 10.0 ns, asynchronous
+     - register port and register file
+   * - ``scan_clk0`` to ``scan_clk3``
+     - 5.0 ns
+     - shift and capture
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``core_clk`` and ``reg_clk``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk0`` to ``scan_clk3`` rising at 0, 1.25, 2.5 and 3.75 ns
+   * - capture
+     - 1
+     - 0
+     - the four scan clocks aligned, rising at 0 ns
+
+Clock uncertainty is 30 ps for setup and 10 ps for hold on all clocks. The
+partition has one clock pin, ``clk``. Its constraints name the clock
+``core_clk`` in functional mode and ``scan_clk`` in shift and capture. In capture,
+``scan_en`` is timed as an input.
+
+Test
+====
+
+Scan is full. Flops are swapped for scan flops (``SDFHx*``) after the floorplan
+and stitched by location after the first global placement, by the project's
+scripts on the layout database. There are 32 chains. Each partition holds eight
+chain segments of equal length (``scan_in[7:0]`` and ``scan_out[7:0]`` at
+partition level).
+
+Phases
+------
+
+Phases are given by column, so that each phase has one partition in each row and
+shift current is spread over the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column (west to east)
+     - 0
+     - 1
+     - 2
+     - 3
+   * - north row
+     - ``u_partition0``, phase 0
+     - ``u_partition1``, phase 3
+     - ``u_partition2``, phase 1
+     - ``u_partition3``, phase 2
+   * - south row
+     - ``u_partition4``, phase 1
+     - ``u_partition5``, phase 2
+     - ``u_partition6``, phase 0
+     - ``u_partition7``, phase 3
+
+Chain order
+-----------
+
+Chain k (k = 0 to 31) belongs to column c = k / 8 and uses segment j = k % 8 of
+both partitions of that column. It runs:
+
+1. from ``scan_in[k]`` through segment j of the column's first partition, the
+   one on phase 0 or 2 (``u_partition0``, ``u_partition5``, ``u_partition6``,
+   ``u_partition3``)
+2. through a negative-level lockup latch in the top (``sgw_lockup_latch``),
+   clocked by the first partition's clock
+3. through segment j of the column's second partition, on phase 1 or 3
+   (``u_partition4``, ``u_partition1``, ``u_partition2``, ``u_partition7``)
+4. through a positive-level lockup latch in the top (``sgw_lockup_latch_high``),
+   clocked by the second partition's clock
+5. through a share of the top's registers on ``scan_clk0`` to ``scan_out[k]``.
+
+The negative-level latch is closed while the first partition's clock is high and
+opens on its falling edge, 2.5 ns into the shift cycle. The second partition,
+whose edge comes 1.25 ns after the first one's, therefore still sees the old bit
+and gets the new one with 3.75 ns to spare.
+
+The crossing into the ``scan_clk0`` registers uses a positive-level latch because
+a negative-level one fails there. A negative-level latch on phase 3 opens at
+6.25 ns, after the ``scan_clk0`` edge at 5.0 ns, so it acts as an extra stage in
+shift. In capture the four clocks are aligned, the same latch opens before the
+next edge and the extra stage disappears. At each change between shift and
+capture the chain then repeats one bit and loses another. On phase 1, a
+negative-level latch opens at 3.75 ns and leaves only 1.25 ns to the
+``scan_clk0`` edge. The positive-level latch passes each bit at the edge that
+launches it, so it does not add a stage. From phase 1 the path to the ``scan_clk0``
+registers then has 3.75 ns, and from phase 3 it has 1.25 ns, the spacing of the
+two phases, which the top's shift timing closes.
+
+Because the latches are in the top, each partition's ``scan_out`` is launched by a
+flop at the rising edge and is held to half the shift period. Its functional-mode
+paths carry a written exception, since nothing observes ``scan_out`` while
+``scan_mode`` is low.
+
+Chain length
+------------
+
+A chain holds one segment of two partitions and a share of the top's registers.
+At ``ENTRIES`` = 32 a partition has about 5,000 flops, or 625 per segment, and
+the top about 4,000, or 125 per chain:
+
+  2 x 625 + 125 = 1,375 flops per chain
+
+Each scoreboard entry costs about 30 flops. At ``ENTRIES`` = 48 a partition gains
+480 flops, a segment 60, and a chain reaches 2 x 685 + 125 = 1,495 flops, just
+inside the limit of 1,500. At ``ENTRIES`` = 16 it is about 1,255. The chain
+length is recomputed from the synthesized flop count whenever ``ENTRIES`` is set.
+
+Phase 0 clocks ``u_partition0``, ``u_partition6`` and the top's 4,000 registers,
+which is 14,000 of about 44,000 flops (32%), the largest share on one edge.
+
+Floorplan
+=========
+
+The die is about 524 x 262 um. The partitions stand in two rows of four along the
+long edges, with their EU pins on the block's north and south edges. The south
+row is mirrored about the x axis (MX), so its EU edge faces south, and it is
+placed on the same tracks as the north row. The mirror keeps the west to east
+order of the pins, so one abstract serves both rows. The spine runs east-west
+between the rows and holds all top logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Plan
+   * - partition outline
+     - about 120 x 94 um (11,300 um2), derived below
+   * - channels between partitions
+     - 10 um, at most 12 um
+   * - north and south margins
+     - 5 um, for the EU port buffers
+   * - west channel
+     - 10 um, for the register port and scan wires from the northwest corner
+   * - spine
+     - about 64 um high, derived below
+   * - partition placement
+     - column i at x = 10 + 130 i um, north row from y = 163 um, south row
+       (MX) from y = 5 um
+   * - routing layers
+     - M1 to M6 in the partitions, M1 to M7 at the top, which crosses the
+       partitions on M7 only. M8 and M9 carry power only.
+
+The width adds up as 10 + 4 x 120 + 3 x 10 = 520 um, with 4 um left at the east
+edge, and the height as 2 x 5 + 2 x 94 + 64 = 262 um.
+
+Partition outline
+-----------------
+
+The outline is sized for 53% utilization, counting standard cells and macros over
+the core area of the routed partition without fill or decap:
+
+  A = (N_flop x a_flop + N_other x a_other + A_fixed + 8 x A_sram) / 0.53
+
+With the planned counts, 5,000 scan flops take 1,820 um2, 22,000 other cells at
+about 0.095 um2 take 2,090 um2, taps and clock and repair cells about 200 um2,
+and 8 SRAMs of 8.36 x 28.0 um take 1,873 um2. The sum is 5,983 um2, so
+A = 11,290 um2. The die is to be twice as wide as it is high, which with the
+channels and margins above gives 4W + 44 = 2 (2H + 74), or W - H = 26 um.
+Together with W x H = 11,290 um2 this gives W = 120 um and H = 94 um. The figure
+is derived again from the cell counts and areas of the first synthesis, with the
+same formula.
+
+Spine
+-----
+
+Along the spine run the two request streams (256 data, 64 header, valid and last,
+322 wires each) and the two response streams (256 data, 16 tag and valid, 273
+wires each), 1,190 wires in all. At its west end the sampler and L1 ports have
+597 pins each, 1,194 in all. Both run east-west on M4 (48 nm pitch) and M6
+(64 nm pitch), since M2 is left to the cells. A spine 64 um high offers 1,333
+tracks on M4 and 1,000 on M6, so the pins take about one track in two at the west
+end, and the wires along the spine take the same share, leaving the other half to
+the spine's logic and the M6 straps.
+
+Partition pins
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Order (west to east)
+   * - EU edge
+     - west half: descriptor, scoreboard, GRF read. East half: GRF write. Each
+       group lies in the same order as the block's ports above it.
+   * - spine edge
+     - west half: ``out_*``. Middle: ``clk``, reset, control, MBIST and scan.
+       East half: ``in_*``.
+
+SRAM row
+--------
+
+The 8 SRAMs of a partition stand in one row across it, the payload SRAMs in the
+west half and the response SRAMs in the east half. They form back-to-back pairs
+(R0 and MY) whose pin edges face the logic between the pairs. The macros block M1
+to M4, and M6 runs east-west, so only M5 crosses the row north-south. Over the 67
+um of macros that is about 855 usable tracks after the straps, against 700 to 900
+north-south nets. The gaps between the pairs also carry M3, and their width is set
+from the global-route congestion map.
+
+Power grid and bumps
+====================
+
+The partition grid has M1 and M2 rails and straps on M5 and M6. The M5 straps
+cross each SRAM's M4 stripes, and the M6 straps are the partition's supply pins.
+The top has M5 and M6 straps over the spine and channels, M7 straps over the
+whole die that land on the partitions' M6 straps, and an M8 and M9 mesh under the
+bumps. Bumps are on a 50 um grid over the whole die, alternating VDD and VSS, and
+each bump feeds the M9 strap below it.
+
+The core clock enters at the middle of the north edge, runs down the channel
+between columns 1 and 2 to the spine, and is distributed by a balanced tree in the
+spine to the clock multiplexers at the partitions' ``clk`` pins and to the top's
+root gates.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Quantity
+     - Limit
+     - Share or plan
+   * - core clock insertion delay (SS)
+     - 595 ps, flat
+     - top to the partition ``clk`` pins 340 ps, partition pin to flops 240 ps
+   * - core clock skew (SS)
+     - 100 ps, flat
+     - partition pins within 30 ps of each other, 60 ps inside a partition
+   * - static IR drop per rail at 1.25 times the worse of functional and shift
+       power
+     - 3%
+     - partition 0.75%, top 2.25% (0.6% and 1.8% at the functional
+       workload's power)
+   * - idle standard-cell power
+     - 15% of full load
+     - held at SS (0.63 V, 100 C), typical corner reported beside it
+   * - hold buffers
+     - under 8% of standard-cell area
+     - each level
+   * - SLVT cells
+     - at most 32%
+     - each level and the whole block
+   * - scan chains
+     - 32, at most 1,500 flops
+     - about 1,375 at ``ENTRIES`` = 32
+   * - root clock gate enable (SS)
+     - setup at the gate
+     - about 500 ps of slack
+   * - SRAM power
+     - 1.5 mW each (estimate)
+     - 96 mW for the 64 macros, in both loads
+
+Power and IR drop are evaluated at the typical corner and again at SS, and the
+worse result is held to the limit.
+
+Clock insertion and skew
+------------------------
+
+The insertion budget of 595 ps is split into 340 ps from the ``core_clk`` port to
+the partition ``clk`` pins and 240 ps from a pin to the partition's flops. The
+top's share covers about 100 um from the north edge to the spine, up to 260 um
+along it and the clock multiplexer. The partition's share covers the root gate and
+four to five levels of LVT clock buffers at SS, whose cells count in the Vt shares.
+The sum of 580 ps leaves 15 ps for the difference between the partition's timing
+abstract and the flat tree. The skew budget of 100 ps is split into 30 ps between
+partition pins and 60 ps inside a partition. The remaining 10 ps covers the top's
+registers, which are balanced into the same window.
+
+IR drop
+-------
+
+The drops of the two levels add, because each partition is fed at its M6 straps
+by the top's grid. Of the 3%, the partition gets 0.75% for its short path from the
+M6 straps to the cells, and the top gets 2.25% for the path from bumps 50 um apart
+down through M9 to M7. The limit holds at 1.25 times the worse of the full-load
+functional power and the shift power, and static drop scales with current, so at
+the functional workload's own power the shares are 0.75 / 1.25 = 0.6% and
+2.25 / 1.25 = 1.8%. These are the figures that the sign-off run reads. When shift
+power is the worse load, the IR script of the project holds the scaled figure. Each
+SRAM counts as 1.5 mW, so all IR figures are estimates.
+
+Entry lifetime
+--------------
+
+At full load each port carries one register a cycle, so each partition sends 0.25
+messages a cycle. With 1-register messages and 1-register responses an entry lives
+from acceptance to the acceptance of its GRF write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - descriptor intake and hand-over
+     - 1
+   * - gather read, 2-cycle GRF latency, packing, payload write and posting
+     - 6
+   * - posted request to first beat at the partition, uncontended
+     - 8
+   * - wait for the round-robin turn at full load
+     - about 2
+   * - partition output to the port register
+     - 2
+   * - return latency of the sampler or L1 in the testbench
+     - 32
+   * - response to the accepted GRF write (bypass)
+     - 6
+   * - total
+     - about 57
+
+By Little's law 16 entries carry 16 / 57 = 0.28 messages a cycle, against the 0.25
+needed. At full load 0.25 x 57 = 14.3 entries are in use, and the spare 1.7
+entries absorb only about 7 cycles of extra latency. Queueing at the arbiters,
+credit waits and GRF write stalls can use that up, so the sustained workload is
+run at ``ENTRIES`` = 16 as well as at 48. At 48 entries the same lifetime carries
+0.84 messages a cycle. The 16 descriptor slots are held only until the last beat
+has left the partition, about 17 cycles, and carry 0.94 messages a cycle.
+
+Root clock gate enable
+----------------------
+
+The enable is launched by registers at the leaves of the partition's tree and
+captured at the gate near the root, on the next edge of the root clock. It
+therefore gets the period less the tree's insertion delay:
+
+  slack = T - (L_leaf - L_gate) - t_setup - u_setup - t_enable
+
+With T = 1,000 ps, the gate at the root, a leaf insertion of at most 240 ps, a
+setup uncertainty of 30 ps and a gate setup of a few tens of ps, about 700 ps remain for the enable
+path. Its clock to output, the four-input OR and the wire to the gate take about
+200 ps, which leaves the planned 500 ps of slack at SS.

@@ -1,0 +1,203 @@
+===============================
+harlech-sgw verification plan
+===============================
+
+The design is verified by a self-checking testbench at the top level, a set of
+project scripts on the layout, and the sign-off run. The testbench and its
+reference model are written from the specification and the interface
+specification, not from the RTL.
+
+Testbench
+=========
+
+The testbench ``sgw_tb`` instantiates the top as ``dut``. The partition is
+tested where it stands, as ``dut.u_partition0``. The testbench contains these
+models:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Model
+     - Behaviour
+   * - EU
+     - one for each partition, with its GRF of 8 threads of 128 registers. The
+       GRF returns read data 2 cycles after the read, returns the old value
+       when a register is read and written at one edge, and drops
+       ``grf_wr_ready`` as the run asks. The issue stage sends descriptors,
+       queries the scoreboard, and writes or reads a register only when the
+       answer is not busy.
+   * - sampler and L1
+     - a receiver of 32 entries that returns a credit 4 cycles after taking
+       each beat, and a response 32 cycles after the last beat of the request,
+       on the same port. It is reset by ``core_rst_n``, returns its depth from
+       the 8th ``core_clk`` edge after the release, and fails the run on an
+       overflow.
+   * - register host
+     - drives the register port on ``reg_clk``, which has no fixed phase to
+       ``core_clk``.
+
+Reference model
+---------------
+
+The reference model follows each descriptor from its acceptance. From the
+descriptor and its copy of the GRF it predicts the header and the payload of the
+message (the interface specification, section Gather) and the GRF writes of its
+response with their byte enables (section Destination). It predicts the
+scoreboard answer for each query from the handshakes seen at the ports: the
+acceptance, the return of the last gather read, and the acceptance of the last GRF
+write. It also predicts the order of messages within a thread, the drop count and the
+data of each register read. The testbench checks that each message is sent once,
+that each beat is covered by a credit, and that no EU write or read hits a busy
+register.
+
+Runs
+----
+
+A run is selected by ``test=NAME``. Each run ends with a pass or a failure
+message, and a run that hangs is ended by a watchdog and fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it checks
+   * - workload
+     - All eight EUs send 1-register messages with 1-register responses to
+       random destinations, without pause. Over a steady window of at least
+       2,000 cycles it prints ``FIGURE outbound_load_pct N``, the registers a
+       cycle on the less busy request port in percent, which must be at least
+       99. It gives the activity for the power and IR analysis.
+   * - latency
+     - One message at a time, with responses of 1 to 4 registers at byte
+       offsets 0, 4, 16, 28 and 31 and the GRF always ready. It prints
+       ``FIGURE response_latency_cycles N``, the largest latency over all GRF
+       writes, which must be at most 7.
+   * - split
+     - Four EUs send to the sampler and four to L1 without pause. Both ports
+       carry at least 99% and each message is sent once. A 4-beat sampler
+       message followed by an L1 message from one partition leaves in order,
+       with no overlap of beats.
+   * - hazard
+     - Thread 0 sends four descriptors with sources r20 to r35 in cycles 0 to
+       3 while the EU tries to write r32, and the payload must hold the old
+       r32. Queries in the cycle of an acceptance and of a last GRF write,
+       queries of the sources of a message without response, and ranges
+       touching an entry's first and last register.
+   * - collide
+     - Both response streams aim at one partition for long bursts. The
+       priority alternates, the waiting stream's ready falls and no beat is
+       lost or reordered. Both arbiters grant one partition in the same cycle,
+       and the beats do not overlap.
+   * - stall
+     - The GRF drops ``grf_wr_ready`` at random and for long stretches, so
+       responses take the buffered path and the response buffer fills up.
+       Descriptors wait on ``desc_ready`` and nothing is lost.
+   * - credits
+     - Receivers of depth 4 (sampler) and 5 (L1) that return each credit 24
+       cycles after the beat, so 4-beat messages wait for whole credits.
+       Credits come back while the block is idle and its spine clock is gated.
+       No beat is sent without a credit.
+   * - core_reset
+     - A core reset alone in mid-traffic, with beats, responses and credits
+       outstanding and an MBIST start pending. No port accepts during the reset,
+       a descriptor is offered in the first cycle after the release, no stale
+       tag reaches the GRF, the MBIST start is not run, ``SCRATCH`` keeps its
+       value and ``DROP_COUNT`` is cleared.
+   * - reg_reset
+     - A register reset alone in mid-traffic and during an MBIST run. Traffic
+       and the run go on, the registers are cleared, ``reg_ack`` stays low
+       during the reset, and an access is made in the first ``reg_clk`` cycle
+       after the release.
+   * - mbist
+     - MBIST of all 64 SRAMs through the register port, started while messages
+       are queued. Descriptors are refused, the engines start once their
+       partitions are empty, the queued messages complete, and all done and
+       pass bits are set. A bit forced in one SRAM model sets that SRAM's fail
+       bit and no other.
+   * - random
+     - Random descriptors over all fields, random GRF stalls and queries,
+       random return latency (12 to 48 cycles) and credit delay, random
+       response order and gaps on both streams, and random register accesses,
+       over several seeds.
+
+Project scripts
+===============
+
+Each script below covers a target that the sign-off run does not measure. While a
+script fails, its miss stands in ``signoff/pending`` under the script's key with
+the figure reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Script
+     - What it measures
+   * - utilization
+     - standard cells and macros over the core area of the partition, on the
+       placed partition in CI and at 53% on the routed one, together with the
+       floorplan rules (keep-outs, pin sides, macro orientation, routing
+       layers)
+   * - chain check
+     - 32 chains of at most 1,500 flops, the order of each chain through its
+       column, and the kind and clock of every lockup latch
+   * - scan shift simulation
+     - shifts a pattern through every chain of the final netlist with the four
+       staggered phases, with a capture cycle between two shifts, and checks
+       each chain's length and content
+   * - four-state reset simulation
+     - starts the final netlist from X with idle inputs, applies both resets
+       for 16 cycles, and fails if any control output is unknown afterwards
+   * - idle power
+     - standard-cell power with no message in flight, the register port quiet
+       and a query every cycle, against the full load of the workload run, at
+       SS and at the typical corner. The limit is 15% at SS.
+   * - flat timing
+     - setup and hold of the whole block with the partitions' parasitics, in
+       func, shift and capture at the slow and fast corners, including the
+       scan crossings and the root gate enables
+   * - clock skew and insertion
+     - flat ``core_clk`` insertion delay (595 ps) and skew (100 ps) at SS, and
+       the shares of the top and the partition
+   * - IR drop
+     - static drop on each rail scaled to 1.25 times the worse of the
+       functional and shift power, 0.75% for the partition and 2.25% for the
+       top
+   * - hold buffers and SLVT
+     - hold buffer area under 8% and SLVT cells at most 32%, at each level
+   * - MBIST on netlists
+     - the mbist run on the final netlists of both levels
+   * - throughput at 16 and 48
+     - the workload run with ``ENTRIES`` set to 16 and to 48 in a copy of the
+       package built outside the tree, at least 99% on both ports
+
+Coverage and mutants
+====================
+
+The sign-off run holds the testbench to these goals:
+
+* 90% of RTL lines and 90% of branches covered, or 85% of toggles where the
+  Verilog is emitted, from RTL freeze on
+* 85% of 30 mutants over all modules and 70% of 20 more in control logic caught,
+  from the first landing whose testbench passes
+* the testbench passing on the synthesized and the final netlist, from three
+  random start states and from all ones.
+
+A mutant that survives leads to a better test, not to a waiver. Every check, in
+the testbench and in the scripts, is seen to fail once on a bad input before its
+pass is trusted, and a check that cannot run fails.
+
+Not checked by simulation
+=========================
+
+Timing, clock skew, IR drop, power, DRC and LVS are checked only by analysis, in
+the sign-off run and the scripts above. Clock-domain crossings are checked by
+their structure, and metastability is not simulated. The SRAM model follows the
+kit's pins and the typical view, so neither the macro's real behaviour nor its
+slow-corner timing is verified. The scan shift simulation proves the chains but
+not the fault coverage of capture patterns, since no pattern set is generated.
+Throughput is measured only at the testbench's return latency of 32 cycles and
+credit delay of 4. The EUs, the sampler and L1 are only as good as their models,
+and power-up without a reset is not simulated.
