@@ -1,0 +1,26 @@
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+
+# synthesis
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_CMD = $(GATESYN) $(SYNTH_SCRIPT)
+SYNTH_ENV = SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SDC='$(3)' SYNTH_FILES='$(4)' \
+  SYNTH_BLACKBOXES='$(5)' SYNTH_LIBS='$(SS_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+  SYNTH_THREADS=$(THREADS) SYNTH_SDC_DIR=$(SIGNOFF_HOME)
+
+# equivalence reference: scan outputs are left out, since the stitched netlist drives them
+REF_CMD = $(GATESYN) ref --top $(1) $(addprefix --lib ,$(SS_LIBS)) \
+  $(addprefix --blackbox ,$(3)) $(addprefix --remove-port ,$(4)) \
+  --findings $(2).findings --threads $(THREADS) -o $(2) $(5)
+EQCHECK_JOB := tools/eqcheck_job.sh
+EQCHECK_CMD = $(EQCHECK) --config
+
+# place and route
+ORFS_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+LAYPNR_CMD = $(LAYPNR) -no_init -threads $(THREADS) -exit
+
+# simulation
+POPPY_CMD = $(POPPY) sim
