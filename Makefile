@@ -1,0 +1,143 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 6
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_HOME ?= /opt/signoff
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+MACRO_LIB := $(LIB_DIR)/fakeregfile_64x64.lib
+MACRO_LEF := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+include tools/tools.mk
+
+# slow corner libraries, RVT first since the first library sets the units, the macro last
+VTS := RVT LVT SLVT
+ss_libs_of = $(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(1)_SS_nldm_211120.lib.gz INVBUF_$(1)_SS_nldm_220122.lib.gz \
+  OA_$(1)_SS_nldm_211120.lib.gz SIMPLE_$(1)_SS_nldm_211120.lib.gz SEQ_$(1)_SS_nldm_220123.lib)
+SS_LIBS := $(foreach vt,$(VTS),$(call ss_libs_of,$(vt))) $(MACRO_LIB)
+
+# flops without a scan twin of the same output polarity stay out of the netlist
+NO_SCAN_TWIN := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* $(NO_SCAN_TWIN)
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* $(NO_SCAN_TWIN)
+
+RTL_FILES ?= rtl/sgw_pkg.sv $(filter-out rtl/sgw_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PARTITION_SDC ?= $(wildcard constraints/sgw_partition_func.sdc)
+TOP_SDC ?= $(wildcard constraints/sgw_func.sdc)
+PARTITION_CONSTRAINTS = $(PARTITION_SDC) $(filter-out $(PARTITION_SDC),$(wildcard constraints/sgw_partition*.sdc))
+TOP_CONSTRAINTS = $(TOP_SDC) $(filter-out $(TOP_SDC) constraints/sgw_partition%,$(wildcard constraints/sgw*.sdc))
+SCAN_OUTPUTS := scan_out
+
+# content stamps: the file changes only when the hash of the inputs does
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "new inputs: $(1)"; fi
+endef
+
+define require
+	@test -n "$(strip $(1))" || { echo "error: $(2)"; exit 1; }
+endef
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: all synth-partition synth-top equiv-partition floorplan-partition place-partition check-floorplan \
+  check-floorplan-bad
+
+all: place-partition
+
+# synthesis
+build/sgw_partition/inputs.sha: FORCE
+	$(call require,$(PARTITION_SDC),no partition constraints (PARTITION_SDC))
+	$(call stamp,$@,$(RTL_FILES) $(PARTITION_CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(SS_LIBS) $(SYNTH_DONT_USE))
+
+build/sgw_partition/synth/sgw_partition.v: build/sgw_partition/inputs.sha
+	rm -rf $(@D)
+	@echo "synthesis of sgw_partition, log in build/sgw_partition/synth.log"
+	@$(call SYNTH_ENV,sgw_partition,$(@D),$(PARTITION_SDC),$(RTL_FILES),) $(SYNTH_CMD) > build/sgw_partition/synth.log 2>&1 \
+	  || { tail -20 build/sgw_partition/synth.log; exit 1; }
+
+synth-partition: build/sgw_partition/synth/sgw_partition.v
+	@python3 tools/cell_summary.py $(<D)/cells.rpt
+
+build/sgw/inputs.sha: FORCE
+	$(call require,$(TOP_SDC),no top constraints (TOP_SDC))
+	$(call stamp,$@,$(RTL_FILES) $(TOP_CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk,$(SS_LIBS) $(SYNTH_DONT_USE))
+
+build/sgw/synth/sgw.v: build/sgw/inputs.sha
+	rm -rf $(@D)
+	@echo "synthesis of sgw, log in build/sgw/synth.log"
+	@$(call SYNTH_ENV,sgw,$(@D),$(TOP_SDC),$(RTL_FILES),sgw_partition) $(SYNTH_CMD) > build/sgw/synth.log 2>&1 \
+	  || { tail -20 build/sgw/synth.log; exit 1; }
+
+synth-top: build/sgw/synth/sgw.v
+	@python3 tools/cell_summary.py $(<D)/cells.rpt
+
+# equivalence of the synthesized partition
+build/sgw_partition/equiv/in/ref.v: build/sgw_partition/inputs.sha
+	rm -rf build/sgw_partition/equiv
+	mkdir -p $(@D)
+	@echo "equivalence reference of sgw_partition, log in build/sgw_partition/equiv/ref.log"
+	@$(call REF_CMD,sgw_partition,$@,,$(SCAN_OUTPUTS),$(RTL_FILES)) > build/sgw_partition/equiv/ref.log 2>&1 \
+	  || { tail -20 build/sgw_partition/equiv/ref.log; exit 1; }
+
+equiv-partition: build/sgw_partition/synth/sgw_partition.v build/sgw_partition/equiv/in/ref.v
+	python3 tools/remove_ports.py $< build/sgw_partition/equiv/in/net.v sgw_partition $(SCAN_OUTPUTS)
+	rm -rf build/sgw_partition/equiv/in/stages
+	cp -r build/sgw_partition/synth/stages build/sgw_partition/equiv/in/stages
+	@echo "equivalence of sgw_partition, log in build/sgw_partition/equiv/equiv.log"
+	@cd $$(realpath build/sgw_partition/equiv) && \
+	  SS_LIBS="$(SS_LIBS)" THREADS=$(THREADS) bash $(CURDIR)/$(EQCHECK_JOB) sgw_partition clk scan_en > job.yaml && \
+	  $(EQCHECK_CMD) job.yaml > equiv.log 2>&1 || { tail -30 equiv.log; exit 1; }
+	@tail -5 build/sgw_partition/equiv/equiv.log
+
+# partition layout through the stock flow, from the synthesized netlist
+PARTITION_WORK := build/sgw_partition
+PARTITION_RESULTS := $(PARTITION_WORK)/results/asap7/sgw_partition/base
+PARTITION_HOOKS := $(wildcard flow/sgw_partition/*.tcl flow/*.tcl)
+PARTITION_FLOW = $(ORFS_CMD) DESIGN_CONFIG=$(CURDIR)/flow/sgw_partition/config.mk \
+  WORK_HOME=$(PARTITION_WORK) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+  -o $(PARTITION_RESULTS)/1_2_yosys.v -o $(PARTITION_RESULTS)/1_2_yosys.sdc
+
+build/sgw_partition/layout.sha: build/sgw_partition/synth/sgw_partition.v FORCE
+	$(call stamp,$@,$< $(PARTITION_CONSTRAINTS) flow/sgw_partition/config.mk $(PARTITION_HOOKS),$(LAYOUT_DONT_USE))
+
+$(PARTITION_RESULTS)/1_2_yosys.v: build/sgw_partition/layout.sha
+	rm -rf $(PARTITION_WORK)/results $(PARTITION_WORK)/logs $(PARTITION_WORK)/reports $(PARTITION_WORK)/objects
+	mkdir -p $(@D)
+	cp build/sgw_partition/synth/sgw_partition.v $@
+	cp $(PARTITION_SDC) $(PARTITION_RESULTS)/1_2_yosys.sdc
+
+floorplan-partition: $(PARTITION_RESULTS)/1_2_yosys.v
+	$(PARTITION_FLOW) $(PARTITION_RESULTS)/2_floorplan.odb
+
+place-partition: $(PARTITION_RESULTS)/1_2_yosys.v
+	$(PARTITION_FLOW) $(PARTITION_RESULTS)/3_place.odb $(PARTITION_RESULTS)/3_place.sdc
+	mkdir -p build/sgw_partition/place
+	PLACE_DB=$(PARTITION_RESULTS)/3_place.odb PLACE_SDC=$(PARTITION_RESULTS)/3_place.sdc \
+	  PLACE_OUT=build/sgw_partition/place DESIGN=sgw_partition LIBS='$(SS_LIBS)' \
+	  $(LAYPNR_CMD) flow/report_place.tcl 2>&1 | tee build/sgw_partition/place/report.log
+
+# floorplan and scan rules on the placed partition
+CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF)
+CHECK_FLOORPLAN = CHECK_LEFS='$(CHECK_LEFS)' CHECK_DEF=$(1) CHECK_CONFIG=$(2) \
+  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: place-partition
+	$(call CHECK_FLOORPLAN,build/sgw_partition/place/sgw_partition.place.def,flow/sgw_partition/config.mk)
+
+# the check must fail on a floorplan that breaks its rules, and name the faults
+check-floorplan-bad:
+	@mkdir -p build
+	@status=0; \
+	  $(call CHECK_FLOORPLAN,tests/cases/floorplan_bad.def,flow/sgw_partition/config.mk) > build/check_floorplan_bad.log 2>&1 \
+	  || status=$$?; \
+	  test $$status -eq 1 || { echo "check-floorplan-bad: exit $$status, expected 1"; exit 1; }; \
+	  for rule in routing_layers macro_sides macro_orientation keepouts pins_north_west scan_chains; do \
+	    grep -q "^FAIL $$rule" build/check_floorplan_bad.log || { echo "check-floorplan-bad: $$rule not reported"; exit 1; }; \
+	  done
+	@echo "check-floorplan-bad: the bad floorplan fails as expected"

@@ -1,0 +1,169 @@
+# scan segments by location: equal strips west to east, each a loop up its west half
+# and down its east half, so that both ends lie at the spine edge
+set block [ord::get_db_block]
+set segments $::env(SCAN_SEGMENTS)
+
+proc center {inst axis} {
+  set box [$inst getBBox]
+  if {$axis eq "x"} {
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc output_net {block inst} {
+  set output [$inst findITerm QN]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan"]
+    $output connect $net
+  }
+  return $net
+}
+
+proc port_net {block name} {
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $port connect $net
+  }
+  return $net
+}
+
+# drivers that fed only the tied scan output go, back to the tie cell
+proc remove_unread {net} {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    set inputs {}
+    foreach pin [$driver getITerms] {
+      if {[$pin getIoType] eq "INPUT" && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    foreach input $inputs {
+      remove_unread $input
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend flops [list [center $inst x] [center $inst y] $inst]
+  }
+}
+set flops [lsort -integer -index 0 $flops]
+set count [llength $flops]
+
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set start 0
+for {set segment 0} {$segment < $segments} {incr segment} {
+  set end [expr {($segment + 1) * $count / $segments}]
+  set strip [lrange $flops $start [expr {$end - 1}]]
+  set half [expr {([llength $strip] + 1) / 2}]
+  set upward [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+  set downward [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+  set start $end
+
+  set previous [port_net $block "scan_in\[$segment\]"]
+  set chain {}
+  foreach entry [concat $upward $downward] {
+    set inst [lindex $entry 2]
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $block $inst]
+    lappend chain [$inst getName]
+  }
+
+  # the scan output leaves its tie cell for the last flop of the segment
+  set port [$block findBTerm "scan_out\[$segment\]"]
+  set tied [$port getNet]
+  $port disconnect
+  $port connect $previous
+  if {$tied ne "NULL"} {
+    remove_unread $tied
+  }
+
+  puts $report "segment $segment [llength $chain] $chain"
+  puts "scan: segment $segment holds [llength $chain] flops"
+}
+close $report
+
+# scan enable tree: leaf buffers over groups of nearby flops, one level above them
+proc place_at_center {inst loads} {
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign [lrange $load 0 1] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  set count [llength $loads]
+  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $inst setPlacementStatus PLACED
+}
+
+proc buffer_groups {block loads group_size master prefix} {
+  set columns [expr {max(1, int(sqrt(double([llength $loads]) / $group_size)))}]
+  set loads [lsort -integer -index 0 $loads]
+  set per_column [expr {([llength $loads] + $columns - 1) / $columns}]
+  set drivers {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set column_loads [lsort -integer -index 1 \
+      [lrange $loads [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
+    for {set first 0} {$first < [llength $column_loads]} {incr first $group_size} {
+      set group [lrange $column_loads $first [expr {$first + $group_size - 1}]]
+      set index [llength $drivers]
+      set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
+      set net [odb::dbNet_create $block "${prefix}_net_$index"]
+      [$buffer findITerm Y] connect $net
+      foreach load $group {
+        [lindex $load 2] connect $net
+      }
+      place_at_center $buffer $group
+      set box [$buffer getBBox]
+      lappend drivers [list [$box xMin] [$box yMin] [$buffer findITerm A]]
+    }
+  }
+  return $drivers
+}
+
+set db [ord::get_db]
+# buffers that placement put on scan_en go, and the tree hangs from the port
+set loads {}
+set old_nets {}
+foreach entry $flops {
+  set iterm [[lindex $entry 2] findITerm SE]
+  set net_name [[$iterm getNet] getName]
+  if {[lsearch -exact $old_nets $net_name] < 0} {
+    lappend old_nets $net_name
+  }
+  lappend loads [list [lindex $entry 0] [lindex $entry 1] $iterm]
+  $iterm disconnect
+}
+foreach net_name $old_nets {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL"} {
+    remove_unread $net
+  }
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
+set leaves [buffer_groups $block $loads 24 [$db findMaster BUFx4_ASAP7_75t_R] scan_enable_leaf]
+set branches [buffer_groups $block $leaves 16 [$db findMaster BUFx12f_ASAP7_75t_R] scan_enable_branch]
+foreach branch $branches {
+  [lindex $branch 2] connect $scan_enable
+}
+puts "scan: scan_en drives [llength $branches] branch and [llength $leaves] leaf buffers"
