@@ -1,0 +1,11 @@
+module sgw_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  // select is static within a mode, so no glitch-free switching is needed
+  assign clk_out = select ? clk1 : clk0;
+
+endmodule
