@@ -1,5 +1,6 @@
 include = "signoff/sgw.limits.toml"
 design = "design.json"
+related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
 [files]
 synth = "build/sgw/synth/synth.v"
@@ -17,6 +18,18 @@ sdc = ["constraints/sgw_shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/sgw_capture.sdc"]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.5]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, released through the two-flop reset synchronizer of each domain"
 
 [[macro]]
 name = "fakeregfile_64x64"

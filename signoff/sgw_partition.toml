@@ -18,6 +18,42 @@ sdc = ["constraints/sgw_partition_shift.sdc"]
 name = "capture"
 sdc = ["constraints/sgw_partition_capture.sdc"]
 
+[[timing.port]]
+name = ["eu_*"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["rst_n", "out_*", "in_*", "busy", "rsp_drop", "mbist_*"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_in", "scan_en"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[crossing]]
+scheme = "static"
+from = ["partition_id"]
+reason = "tied to the partition's number at the top and never changes"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
