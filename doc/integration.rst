@@ -2,7 +2,7 @@
 harlech-sgw integration notes
 =============================
 
-The block ``sgw`` is delivered as a hard block of about 524 x 262 um for one GPU
+The block ``sgw`` is delivered as a hard block of about 546 x 274 um for one GPU
 cluster. It connects to the cluster's eight EUs on its north and south edges and
 to the sampler, the L1 data port, the register bus and the tester on its west
 edge. Port formats, protocols and the register map are in the interface
@@ -63,7 +63,7 @@ synchronizers, so the tester controls them like any other input.
 Scan
 ====
 
-The block has 32 scan chains of at most 1,500 flops each, about 1,375 at
+The block has 32 scan chains of at most 1,500 flops each, 1,488 at
 ``ENTRIES`` = 32 (``CONFIG[7:0]``). The exact length of each chain is read from
 the stitched netlist. The lockup latches add no shift cycle, so a chain shifts in
 as many cycles as it has flops.
@@ -99,7 +99,7 @@ against ``scan_clk0``, with the 2.5 ns budget of the interface specification.
      - ``scan_clk2``
      - ``scan_clk0``
 
-About 32% of the block's flops switch on the ``scan_clk0`` edge in shift, the
+About 33% of the block's flops switch on the ``scan_clk0`` edge in shift, the
 largest share on one edge. The shift load of the IR results is the average power
 over the shift period.
 
@@ -122,7 +122,9 @@ with two data backgrounds on its 8 SRAMs once it is empty. The procedure is:
 A partition starts its test only when its messages in flight have completed, so
 the sampler and L1 must go on returning credits and responses until step 4 ends.
 The partitions accept descriptors again as soon as their test is done. A core
-reset during a run clears the results, and the start is not repeated after it.
+reset during a run clears the results, and the start is not repeated after it. A
+start written while the core domain is in reset waits and runs once the core
+domain leaves reset.
 
 Delivered views
 ===============
@@ -161,7 +163,7 @@ Power and bumps
 
 The block has one supply pair, VDD and VSS. M8 and M9 carry only the block's power
 mesh, so the cluster must not route signals over the block. Bumps sit on a 50 um
-grid over the whole block, about 10 by 5 sites, alternating VDD and VSS, and each
+grid over the whole block, about 11 by 5 sites, alternating VDD and VSS, and each
 bump feeds the M9 strap below it. Static IR drop inside the block is held to 3%
 per rail at 1.25 times the worse of the full-load functional power and the shift
 power, counting each SRAM at 1.5 mW (an estimate). With no message in flight and

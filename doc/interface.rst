@@ -367,13 +367,17 @@ register k (bits [32j+31:32j]) is element 8k + j. The source range runs from
   a_max = src_dword + (N / W - 1) x vstride + (W - 1) x H
 
 which is at most 472, or 60 registers. Gather reads each register of the source
-range once, in ascending order and one a cycle when nothing stalls it, including
-registers from which no dword is taken.
+range exactly once, in ascending order, including registers from which no dword
+is taken. It holds only the returning 256-bit read data and writes the dwords that
+payload register k takes from it into the payload SRAMs at address {slot, k},
+under a dword write mask. A read that feeds n payload registers is followed by
+n - 1 extra cycles before the next read, and a read that feeds none still takes a
+cycle, so dense regions are read at one register a cycle.
 
 For example, one payload register with width 2 (W = 4), hstride 2 (H = 2),
 vstride 15 and src_dword 1 takes dwords 1, 3, 5 and 7 of ``src_reg`` and dwords
 0, 2, 4 and 6 of src_reg + 2. The source range is three registers, and all three
-are read.
+are read on consecutive cycles.
 
 Destination
 -----------
@@ -425,9 +429,9 @@ Tag
    * - [15:13]
      - partition number
    * - [12:10]
-     - thread
+     - thread, not checked on responses
    * - [9:6]
-     - 0
+     - 0, not checked on responses
    * - [5:0]
      - scoreboard entry, 0 when the message expects no response
 
@@ -440,7 +444,10 @@ Descriptor handshake
 A descriptor is transferred at an edge where ``eu<i>_desc_valid`` and
 ``eu<i>_desc_ready`` are both 1. The EU must hold valid and the descriptor
 stable until the transfer. ``eu<i>_desc_ready`` may be high while valid is low.
-Descriptors can be transferred on consecutive cycles.
+After a cycle in which ready is high, it stays high only while the partition is
+empty. Under load ready is therefore high at most every other cycle, and a
+partition accepts at most one descriptor every two cycles. The EU must not assume
+that descriptors are accepted on consecutive cycles.
 
 GRF read timing
 ---------------
@@ -503,8 +510,8 @@ credit counter resets to 0, adds one in each cycle in which ``smp_req_credit`` i
 sampled high, and is charged for the whole message when the message is granted
 inside the block. A receiver returns one credit for each beat it has taken and
 freed, and after each reset it returns its buffer depth (section Integration
-rules). The depth must be at least 4, or a 4-register message is not sent, and
-at most 255, the range of the counter.
+rules). The depth must be 4 to 255. At least 4 credits are needed for a
+4-register message, and the counter has 8 bits.
 
 Sampler and L1 responses
 ------------------------
@@ -536,7 +543,7 @@ Register port handshake
    * - r
      - the host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
        ``reg_wdata``, and holds them until ``reg_ack``
-   * - r+2 or later
+   * - r+2
      - ``reg_ack`` is 1 for one cycle, with ``reg_rdata`` valid (0 for a
        write)
    * - the cycle after ``reg_ack``
@@ -584,7 +591,8 @@ cycles.
      - ``MBIST_CTRL``
      - RW
      - [0] ``START``. Writing 1 starts MBIST in all partitions. It reads 1
-       until the core domain has taken the request. Writing 0 has no effect.
+       until the core domain has taken or dropped the request. Writing 0 has
+       no effect.
    * - 0x14
      - ``MBIST_STATUS``
      - RO
@@ -631,8 +639,8 @@ reset synchronizers reset synchronously.
      - Keeps
    * - ``core_rst_n``
      - all traffic, descriptor slots, scoreboards, response buffers, credit
-       counters, MBIST done and fail bits, the drop count, and a pending
-       MBIST start
+       counters, MBIST done and fail bits, the drop count, and an MBIST start
+       already raised to the core domain
      - the register file (``SCRATCH`` keeps its value)
    * - ``reg_rst_n``
      - the registers and the register domain's synchronizers
@@ -684,12 +692,15 @@ Where requests meet
        for a message that expects no response
    * - a GRF read and write of one register at one edge
      - the read returns the old value
-   * - a response beat whose entry is free or already complete
-     - dropped, ``DROP_COUNT`` counts it
+   * - a response beat whose entry is free or already complete, or whose
+       entry number is ``ENTRIES`` or above
+     - dropped, ``DROP_COUNT`` counts it. Tag bits [12:6] are not checked.
    * - two grants to one partition, one for each destination
      - their beats do not overlap on the partition's output
-   * - both arbiters choose one partition in the same cycle
-     - one of them waits. The order is free, and the beats do not overlap.
+   * - both arbiters have a request of one partition in the same cycle
+     - the arbiter whose turn it is picks first, and the other picks from the
+       partitions left. The turn alternates every cycle, and the beats do not
+       overlap.
    * - two messages in flight whose destination ranges overlap
      - the writes follow the arrival order of the responses, which is free.
        The EU must not send such a pair.
@@ -699,9 +710,11 @@ Where requests meet
      - new descriptors are blocked at once. The engine starts once the
        partition is empty, so in-flight messages complete, which needs their
        credits and responses.
-   * - an MBIST start written before or during a core reset
-     - not run after the reset. Software writes ``START`` again once
-       ``STATUS[8]`` is 1.
+   * - a ``START`` written while the core domain is in reset
+     - held in the register domain and run once the core domain leaves reset
+   * - a ``START`` already raised to the core domain when a core reset comes
+     - dropped and not run after the reset. Software writes ``START`` again
+       once ``STATUS[8]`` is 1.
    * - a write of 1 to ``START`` while it reads 1
      - no second run
    * - credits before the 8th ``core_clk`` edge after ``core_rst_n`` rises
@@ -826,9 +839,11 @@ The partition pulses ``out_req`` with destination and beat count once for each
 message whose payload is complete. It has at most 4 requests posted and not yet
 granted for each destination. When ``out_grant`` is 1 at the pin in cycle g, the
 partition drives the beats of its oldest posted message for ``out_grant_dest`` in
-cycles g+3 to g+2+beats, on consecutive cycles. The top times its spine
-pipeline to match.
+cycles g+3 to g+2+beats, on consecutive cycles. The top times its grant and spine
+pipelines so that the first beat reaches the port register 10 cycles after the
+arbiter's grant for every partition.
 
 Response beats arrive on ``in_valid``, ``in_tag`` and ``in_data``, at most one a
-cycle, and the partition does not stall them. A beat whose entry is free or has
-already received all its beats is dropped and ``rsp_drop`` pulses.
+cycle, and the partition does not stall them. The partition reads only
+``in_tag[5:0]``. A beat whose entry is free, has already received all its beats,
+or is numbered ``ENTRIES`` or above is dropped and ``rsp_drop`` pulses.

@@ -29,30 +29,37 @@ the eight partitions as hard macros.
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
-     - Flip-flops (plan)
+     - Cells
+     - Flip-flops
      - Macros
    * - partition
      - ``sgw_partition``
      - ``u_partition0`` to ``u_partition7``
-     - 27,000
-     - about 5,000
+     - 25,004
+     - 5,302
      - 8 ``fakeregfile_64x64``
    * - top
      - ``sgw``
      - 1
-     - 13,000
-     - about 4,000
+     - 17,975
+     - 5,166
      - the 8 partitions
 
-Eight partitions and the top come to about 229,000 cells and 64 SRAM macros. The
-sizing parameter is ``ENTRIES``, the number of in-flight entries in one
-partition's scoreboard (planned 32, allowed 16 to 48). It is a constant of the
-package ``sgw_pkg``, because neither the testbench nor the top may override a
-parameter of a hardened block. ``ENTRIES`` is set at the first synthesis so that
-the total comes nearest 229,000 cells, and the estimates in this document are
-then corrected from that count. The design is not padded or cut to reach it.
-Each partition also has 16 descriptor slots (``DESC_SLOTS``).
+The counts are those of the first synthesis at the slow corner with ``ENTRIES`` =
+32, the top with the partitions as black boxes. The top's count includes its 64
+lockup latches, which are not counted as flip-flops. A partition has 3,462 um2 of
+standard cells, and the Liberty gives its 8 SRAMs 1,835 um2. Eight partitions and
+the top come to about 218,000 cells (8 x 25,004 + 17,975 = 218,007) and 64 SRAM
+macros.
+
+The sizing parameter is ``ENTRIES``, the number of in-flight entries in one
+partition's scoreboard (allowed 16 to 48). It is a constant of the package
+``sgw_pkg``, because neither the testbench nor the top may override a parameter
+of a hardened block. ``ENTRIES`` was to be set so that the total comes nearest
+the requirement's about 229,000 cells, but the limit of 1,500 flops per scan
+chain binds first (section Chain length). It is therefore kept at 32, and the
+total is 5% under 229,000. The design is not padded or cut to reach it. Each
+partition also has 16 descriptor slots (``DESC_SLOTS``).
 
 The SRAM is the kit's ``fakeregfile_64x64``, with 64 words of 64 bits and
 separate read and write ports. It measures 8.36 x 28.0 um and has all signal pins
@@ -80,9 +87,11 @@ responses flow back from the spine edge to the EU edge.
      - Function
    * - gather
      - ``sgw_send``
-     - Walks the strided source region of an accepted descriptor, reads one GRF
-       register a cycle over the 256-bit read port (read latency 2 cycles) and
-       packs the selected dwords into 256-bit payload registers.
+     - Reads each register of the strided source range of an accepted
+       descriptor once over the 256-bit read port (read latency 2 cycles).
+       Holds only the returning read data and writes the dwords that each
+       payload register takes from it into the payload SRAMs under a dword
+       write mask.
    * - send queue
      - ``sgw_send``
      - Holds 16 descriptor slots in flops and the payload in 4 SRAMs (64
@@ -116,12 +125,57 @@ that expects a response, a scoreboard entry and space in the response buffer are
 free too. No descriptor is accepted while MBIST is pending or running, or while
 the partition is in reset. Response buffer space is reserved at acceptance, so a
 response can always be written and the partition does not stall response beats.
-``eu_desc_ready`` is a register output. It is set only when the next
-acceptance is certain to find all of these resources, counting an acceptance in
-the current cycle, so descriptors can be accepted on consecutive cycles.
+``eu_desc_ready`` is a register output. It is set when the resources for two more
+descriptors are free, because a handshake may already be under way while it is
+high. After a cycle in which it is high it stays high only while the partition is
+empty. Under load it is therefore high at most every other cycle, and a partition
+accepts at most one descriptor every two cycles, twice the 0.25 a cycle that full
+load needs.
 
 A message carries 1 to 4 payload registers and expects 0 to 4 response registers.
 Slot s owns the payload SRAM addresses {s, k} for k = 0 to 3.
+
+Gather
+------
+
+Gather takes the accepted descriptors in order of acceptance. For each register
+of the source range, in ascending order, it issues one read and then one masked
+write to the payload SRAMs for each payload register k that takes dwords from it,
+at address {s, k}. A read that feeds n payload registers is followed by n - 1
+extra cycles before the next read, and a read that feeds none still takes a
+cycle. Dense regions thus run at one read a cycle. Only the last read's data is
+held, so a payload register is never assembled in flops.
+
+Counted from the cycle of the handshake at the EU pins (cycle 0), a message whose
+source is one register goes through these steps when nothing waits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Step
+   * - 1
+     - descriptor input register, slot and scoreboard entry allocated
+   * - 2
+     - gather takes the descriptor
+   * - 3
+     - row ranges of the payload registers decoded
+   * - 4
+     - read address and payload rows chosen
+   * - 5
+     - ``eu_grf_rd_valid`` and address at the pins
+   * - 7
+     - read data sampled at the pins
+   * - 8
+     - masked payload SRAM write, payload complete
+   * - 10
+     - posting candidate of the thread
+   * - 11
+     - ``out_req`` at the pin
+
+Each further gather cycle, for a read or an extra payload write, moves the steps
+from cycle 7 on by one cycle.
 
 Scoreboard
 ----------
@@ -246,15 +300,18 @@ the port's credit counter covers all beats of the message, the partition's beat
 window is free, and the message's first beat can follow the last beat of the
 message before on that port. The two arbiters share one beat window per
 partition, so two messages of one partition do not overlap on its ``out_data``.
-Grants to one partition and destination come back in request order. A port thus
-carries one register a cycle while any partition has a request for it.
+They take turns to pick first, alternating each cycle, and the other arbiter
+picks from the partitions left. Grants to one partition and destination come back
+in request order. A port thus carries one register a cycle while any partition
+has a request for it.
 
-Credits count register beats. The counters reset to 0, add one for each cycle
-in which the receiver's credit input is high, and are charged for a whole
-message at its grant. After each reset the sampler and L1 return their buffer
-depth. The credit input registers and the counters run on the ungated core
-clock, so credits that return after the last message are counted while the
-spine's clocks are stopped.
+Credits count register beats in an 8-bit counter for each port. The counters reset
+to 0, add one for each cycle in which the receiver's credit input is high, and are
+charged for a whole message at its grant. After each reset the sampler and L1
+return their buffer depth, which must be 4 to 255 (the largest message and the
+range of the counter). The credit input registers and the counters run on the
+ungated core clock, so credits that return after the last message are counted
+while the spine's clocks are stopped.
 
 Spine multiplexers
 ------------------
@@ -262,8 +319,13 @@ Spine multiplexers
 A granted partition drives its beats on consecutive cycles, starting 3 cycles
 after the grant reaches its pin, and has the first beat of its next message
 already staged. The beats pass a pipelined AND-OR multiplexer along the spine
-that ends in the port's output register. The round trip from a posted request to
-its first beat at the partition is about 8 cycles, which the posted queues hide.
+that ends in the port's output register. The grant pipeline to a column is longer
+by as many stages as its beats save on the way back, so the first beat reaches the
+port register 10 cycles after the grant for every partition. A request reaches
+the arbiters 2 cycles after it is posted from columns 0 and 1, and 3 cycles from
+columns 2 and 3. The round trip from a posted request to its first beat at the
+port is therefore 12 or 13 cycles without contention, which the posted queues
+hide.
 
 Response routing
 ----------------
@@ -273,26 +335,31 @@ is decoded. ``tag[15:13]`` names the partition and ``tag[5:0]`` the entry. A
 partition takes one beat a cycle and does not stall. When the beats at the head of
 both streams name the same partition, one of them goes and the other waits, with
 the priority alternating, and the waiting stream's ready falls. A beat whose
-entry is free, or has already received all its beats, is dropped in the
-partition and counted.
+entry is free, has already received all its beats, or is numbered ``ENTRIES`` or
+above is dropped in the partition and counted. Tag bits [12:6] are not checked.
 
 Register port
 -------------
 
 The register port and register file run on ``reg_clk``. They hold the
 identification and configuration, the scratch register, MBIST control and results,
-the drop count and status. Control that crosses into the core domain goes through
-two-flop synchronizers (wrapper ``sgw_sync``) as levels or as a request and
-acknowledge handshake.
+the drop count and status. The request is registered, and ``reg_ack`` follows 2
+``reg_clk`` cycles after ``reg_req`` rises. Control that crosses into the core
+domain goes through two-flop synchronizers (wrapper ``sgw_sync``) as levels or as
+a request and acknowledge handshake.
 
 MBIST control
 -------------
 
-A write to ``MBIST_CTRL`` raises a request that crosses into the core domain by
-handshake. The core side starts the engines of all partitions on a rising edge of the
-synchronized request. Its synchronizer and edge register reset to 1, so a start
-written before a core reset is not run after it. The 8 done bits and 64 fail bits
-are synchronized back into the register domain.
+A write of ``START`` is queued in the register domain and raised as a request
+once the core domain's acknowledge, synchronized back, is low. The request crosses
+into the core domain by handshake, and the core side starts the engines of all
+partitions on a rising edge of the synchronized request. The core side's
+synchronizer and acknowledge register reset to 1. While the core domain is in
+reset the acknowledge therefore reads high, a new ``START`` stays queued, and it
+runs once the core domain leaves reset. A request that was already raised when the
+core reset came is taken as acknowledged and dropped. The 8 done bits and 64 fail
+bits are synchronized back into the register domain.
 
 Scan
 ----
@@ -445,23 +512,24 @@ Chain length
 ------------
 
 A chain holds one segment of two partitions and a share of the top's registers.
-At ``ENTRIES`` = 32 a partition has about 5,000 flops, or 625 per segment, and
-the top about 4,000, or 125 per chain:
+At ``ENTRIES`` = 32 a partition has 5,302 flops, or at most 663 per segment, and
+the top 5,166, or at most 162 per chain:
 
-  2 x 625 + 125 = 1,375 flops per chain
+  2 x 663 + 162 = 1,488 flops per chain
 
-Each scoreboard entry costs about 30 flops. At ``ENTRIES`` = 48 a partition gains
-480 flops, a segment 60, and a chain reaches 2 x 685 + 125 = 1,495 flops, just
-inside the limit of 1,500. At ``ENTRIES`` = 16 it is about 1,255. The chain
-length is recomputed from the synthesized flop count whenever ``ENTRIES`` is set.
+This is just inside the limit of 1,500. ``ENTRIES`` = 33 synthesizes to 5,402
+flops per partition and gives (8 x 5,402 + 5,166) / 32 = 1,512 flops per chain,
+so ``ENTRIES`` is not raised, although a larger value would bring the cell count
+nearer 229,000. The chain length is recomputed from the synthesized flop count
+whenever ``ENTRIES`` is set.
 
-Phase 0 clocks ``u_partition0``, ``u_partition6`` and the top's 4,000 registers,
-which is 14,000 of about 44,000 flops (32%), the largest share on one edge.
+Phase 0 clocks ``u_partition0``, ``u_partition6`` and the top's 5,166 registers,
+which is 15,770 of 47,582 flops (33%), the largest share on one edge.
 
 Floorplan
 =========
 
-The die is about 524 x 262 um. The partitions stand in two rows of four along the
+The die is about 546 x 274 um. The partitions stand in two rows of four along the
 long edges, with their EU pins on the block's north and south edges. The south
 row is mirrored about the x axis (MX), so its EU edge faces south, and it is
 placed on the same tracks as the north row. The mirror keeps the west to east
@@ -475,7 +543,7 @@ between the rows and holds all top logic.
    * - Item
      - Plan
    * - partition outline
-     - about 120 x 94 um (11,300 um2), derived below
+     - 124.848 x 97.740 um, derived below
    * - channels between partitions
      - 10 um, at most 12 um
    * - north and south margins
@@ -483,33 +551,36 @@ between the rows and holds all top logic.
    * - west channel
      - 10 um, for the register port and scan wires from the northwest corner
    * - spine
-     - about 64 um high, derived below
+     - 67.5 um high, derived below
    * - partition placement
-     - column i at x = 10 + 130 i um, north row from y = 163 um, south row
-       (MX) from y = 5 um
+     - column i at x = 10.368 + 135.216 i um, north row from y = 170.64 um,
+       south row (MX) from y = 5.4 um
    * - routing layers
      - M1 to M6 in the partitions, M1 to M7 at the top, which crosses the
        partitions on M7 only. M8 and M9 carry power only.
 
-The width adds up as 10 + 4 x 120 + 3 x 10 = 520 um, with 4 um left at the east
-edge, and the height as 2 x 5 + 2 x 94 + 64 = 262 um.
+The flow rounds the channels and margins up to 0.432 um across and to two rows
+(0.54 um) in height. The width then adds up as
+10.368 + 4 x 124.848 + 3 x 10.368 + 5.184 = 546.048 um, with 5.184 um at the east
+edge, and the height as 2 x 5.4 + 2 x 97.740 + 67.5 = 273.78 um.
 
 Partition outline
 -----------------
 
 The outline is sized for 53% utilization, counting standard cells and macros over
-the core area of the routed partition without fill or decap:
+the core area of the routed partition without fill or decap. The flow computes it
+from the synthesized netlist, with each flop counted at the area of its scan twin
+and a growth allowance of 12% for taps, clock buffers and repair cells:
 
-  A = (N_flop x a_flop + N_other x a_other + A_fixed + 8 x A_sram) / 0.53
+  A_core = (1.12 x A_cells + A_macros) / 0.53
 
-With the planned counts, 5,000 scan flops take 1,820 um2, 22,000 other cells at
-about 0.095 um2 take 2,090 um2, taps and clock and repair cells about 200 um2,
-and 8 SRAMs of 8.36 x 28.0 um take 1,873 um2. The sum is 5,983 um2, so
-A = 11,290 um2. The die is to be twice as wide as it is high, which with the
-channels and margins above gives 4W + 44 = 2 (2H + 74), or W - H = 26 um.
-Together with W x H = 11,290 um2 this gives W = 120 um and H = 94 um. The figure
-is derived again from the cell counts and areas of the first synthesis, with the
-same formula.
+The first synthesis gives A_cells = 3,848.5 um2 and A_macros = 1,872.6 um2 (8
+SRAMs of 8.36 x 28.0 um), so A_core = 11,666 um2. The core keeps the aspect of
+120 to 94, so that the die is about twice as wide as it is high. A margin of
+1.296 um is added at the sides and 1.08 um at the top and bottom, and the die is
+rounded up to 0.432 um across and to two rows in height. The flow prints a die of
+124.848 x 97.740 um and a core of 122.256 x 95.580 um, at 52.9% planned
+utilization.
 
 Spine
 -----
@@ -518,10 +589,14 @@ Along the spine run the two request streams (256 data, 64 header, valid and last
 322 wires each) and the two response streams (256 data, 16 tag and valid, 273
 wires each), 1,190 wires in all. At its west end the sampler and L1 ports have
 597 pins each, 1,194 in all. Both run east-west on M4 (48 nm pitch) and M6
-(64 nm pitch), since M2 is left to the cells. A spine 64 um high offers 1,333
-tracks on M4 and 1,000 on M6, so the pins take about one track in two at the west
-end, and the wires along the spine take the same share, leaving the other half to
-the spine's logic and the M6 straps.
+(64 nm pitch), since M2 is left to the cells. The flow makes the spine high
+enough for the pins to take every second track on both layers, with 1 um kept
+free at each end, and at least 64 um:
+
+  1,194 / (1 / 0.096 + 1 / 0.128) + 2 = 67.5 um
+
+This offers 1,406 tracks on M4 and 1,054 on M6. The wires along the spine take
+the same share, leaving the other half to the spine's logic and the M6 straps.
 
 Partition pins
 --------------
@@ -597,7 +672,7 @@ Budgets
      - each level and the whole block
    * - scan chains
      - 32, at most 1,500 flops
-     - about 1,375 at ``ENTRIES`` = 32
+     - 1,488 at ``ENTRIES`` = 32
    * - root clock gate enable (SS)
      - setup at the gate
      - about 500 ps of slack
@@ -646,30 +721,31 @@ from acceptance to the acceptance of its GRF write:
 
    * - Step
      - Cycles
-   * - descriptor intake and hand-over
-     - 1
-   * - gather read, 2-cycle GRF latency, packing, payload write and posting
+   * - descriptor intake and hand-over to the first GRF read
+     - 5
+   * - GRF read, 2-cycle GRF latency, payload write and posting
      - 6
-   * - posted request to first beat at the partition, uncontended
-     - 8
+   * - posted request to the arbiters
+     - 2 or 3
    * - wait for the round-robin turn at full load
      - about 2
-   * - partition output to the port register
-     - 2
+   * - grant to the first beat at the port register
+     - 10
    * - return latency of the sampler or L1 in the testbench
      - 32
    * - response to the accepted GRF write (bypass)
      - 6
    * - total
-     - about 57
+     - about 64
 
-By Little's law 16 entries carry 16 / 57 = 0.28 messages a cycle, against the 0.25
-needed. At full load 0.25 x 57 = 14.3 entries are in use, and the spare 1.7
-entries absorb only about 7 cycles of extra latency. Queueing at the arbiters,
-credit waits and GRF write stalls can use that up, so the sustained workload is
-run at ``ENTRIES`` = 16 as well as at 48. At 48 entries the same lifetime carries
-0.84 messages a cycle. The 16 descriptor slots are held only until the last beat
-has left the partition, about 17 cycles, and carry 0.94 messages a cycle.
+Without the wait the testbench measures 61 cycles for a partition in column 0.
+By Little's law 16 entries carry 16 / 64 = 0.25 messages a cycle, exactly the 0.25
+needed, with no spare for queueing at the arbiters, credit waits or GRF write
+stalls. The sustained workload is therefore run at ``ENTRIES`` = 16 as well as at
+48. At 32 entries the same lifetime carries 0.5 messages a cycle, and at 48 it
+carries 0.75. The 16 descriptor slots are held only until the payload of the last
+beat has been read, 17 to 19 cycles without contention and about 21 at full load,
+and carry about 0.76 messages a cycle.
 
 Root clock gate enable
 ----------------------
@@ -684,3 +760,18 @@ With T = 1,000 ps, the gate at the root, a leaf insertion of at most 240 ps, a
 setup uncertainty of 30 ps and a gate setup of a few tens of ps, about 700 ps remain for the enable
 path. Its clock to output, the four-input OR and the wire to the gate take about
 200 ps, which leaves the planned 500 ps of slack at SS.
+
+Known limits
+============
+
+The sustained workload reaches full load on both ports when each thread of an EU
+stays on one port and each port gets four of every eight messages of each EU, in
+random order. When the thread and the port of every message are drawn
+independently, the less busy port carries 94% to 99%, depending on the seed.
+Messages are issued in order within a thread, so a thread whose head message
+waits for room in its port's posted queue, or for the grant of an earlier message
+to the other port, holds back its later messages. Each EU also feeds its partition
+through a single descriptor stream into 16 shared slots, and the mix of waiting
+messages can drift toward one port while the other runs short. The queues for
+each destination at the top remove the head-of-line blocking there, and the
+remaining loss comes from the in-order rule within a thread.

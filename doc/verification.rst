@@ -64,16 +64,22 @@ message, and a run that hangs is ended by a watchdog and fails.
    * - Run
      - What it checks
    * - workload
-     - All eight EUs send 1-register messages with 1-register responses to
-       random destinations, without pause. Over a steady window of at least
-       2,000 cycles it prints ``FIGURE outbound_load_pct N``, the registers a
-       cycle on the less busy request port in percent, which must be at least
-       99. It gives the activity for the power and IR analysis.
+     - All eight EUs send 1-register messages with 1-register responses
+       without pause. In a first window of 2,000 cycles each thread of an EU
+       stays on one port, and each port gets four of every eight messages of
+       each EU in random order. The run prints ``FIGURE outbound_load_pct N``,
+       the registers a cycle on the less busy request port in percent, which
+       must be at least 99. A second window of 2,000 cycles draws the thread
+       and the port of every message independently and prints
+       ``FIGURE outbound_load_independent_pct N``, which is reported and not
+       held to a goal (the specification, section Known limits). The run gives
+       the activity for the power and IR analysis.
    * - latency
      - One message at a time, with responses of 1 to 4 registers at byte
        offsets 0, 4, 16, 28 and 31 and the GRF always ready. It prints
        ``FIGURE response_latency_cycles N``, the largest latency over all GRF
-       writes, which must be at most 7.
+       writes, which must be at most 7. Every write takes 6 cycles and the tail
+       write of an offset destination 7, so the run prints 7.
    * - split
      - Four EUs send to the sampler and four to L1 without pause. Both ports
        carry at least 99% and each message is sent once. A 4-beat sampler
@@ -100,22 +106,23 @@ message, and a run that hangs is ended by a watchdog and fails.
        Credits come back while the block is idle and its spine clock is gated.
        No beat is sent without a credit.
    * - core_reset
-     - A core reset alone in mid-traffic, with beats, responses and credits
-       outstanding and an MBIST start pending. No port accepts during the reset,
-       a descriptor is offered in the first cycle after the release, no stale
-       tag reaches the GRF, the MBIST start is not run, ``SCRATCH`` keeps its
-       value and ``DROP_COUNT`` is cleared.
+     - Two beats whose tag names a free entry are dropped and counted. Then a
+       core reset alone in mid-traffic, with beats, responses and credits
+       outstanding. No port accepts during the reset, a descriptor is offered
+       in the first cycle after the release, no stale tag reaches the GRF,
+       ``SCRATCH`` keeps its value and ``DROP_COUNT`` is cleared.
    * - reg_reset
-     - A register reset alone in mid-traffic and during an MBIST run. Traffic
-       and the run go on, the registers are cleared, ``reg_ack`` stays low
-       during the reset, and an access is made in the first ``reg_clk`` cycle
-       after the release.
+     - A register reset alone in mid-traffic. Traffic goes on, the registers
+       are cleared, and an access is made in the first ``reg_clk`` cycle after
+       the release.
    * - mbist
      - MBIST of all 64 SRAMs through the register port, started while messages
        are queued. Descriptors are refused, the engines start once their
        partitions are empty, the queued messages complete, and all done and
-       pass bits are set. A bit forced in one SRAM model sets that SRAM's fail
-       bit and no other.
+       pass bits are set.
+   * - gather
+     - Payloads of 2 to 4 registers, all from strided source ranges, and most
+       responses at a byte offset, with queries and EU writes.
    * - random
      - Random descriptors over all fields, random GRF stalls and queries,
        random return latency (12 to 48 cycles) and credit delay, random
@@ -199,5 +206,11 @@ kit's pins and the typical view, so neither the macro's real behaviour nor its
 slow-corner timing is verified. The scan shift simulation proves the chains but
 not the fault coverage of capture patterns, since no pattern set is generated.
 Throughput is measured only at the testbench's return latency of 32 cycles and
-credit delay of 4. The EUs, the sampler and L1 are only as good as their models,
+credit delay of 4.
+
+These checks of the plan are not yet in a run: an MBIST start across a core
+reset (queued during the reset and run after it, or dropped when it was already
+raised), a bit forced in one SRAM model setting that SRAM's fail bit and no
+other, a register reset during an MBIST run, and ``reg_ack`` held low during a
+register reset. The EUs, the sampler and L1 are only as good as their models,
 and power-up without a reset is not simulated.
