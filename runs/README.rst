@@ -1,0 +1,22 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is at
+the slow corner with 5% OCV and the 30 ps setup uncertainty, in ps. Area is
+standard-cell area without the SRAMs.
+
+===== ========= ================= ======= ===== ====== ======== ===== ========== ===============
+run   level     stage reached     WNS     TNS   hold   overflow DRC   area um2   record
+===== ========= ================= ======= ===== ====== ======== ===== ========== ===============
+r01   partition synthesis         \-      \-    \-     \-       \-    4,849      r01_first_synthesis.rst
+r01   top       synthesis         \-      \-    \-     \-       \-    2,766      r01_first_synthesis.rst
+r02   partition synthesis         \-      \-    \-     \-       \-    3,462      r02_gather_rework.rst
+r02   top       synthesis         \-      \-    \-     \-       \-    2,783      r02_gather_rework.rst
+r03a  partition placement         +60.4   0     \-     0        \-    \-         r03_partition_place.rst
+r03b  partition placement         +86.2   0     \-     0        \-    6,011      r03_partition_place.rst
+r04   block     RTL testbench     \-      \-    \-     \-       \-    \-         r04_workload_throughput.rst
+===== ========= ================= ======= ===== ====== ======== ===== ========== ===============
+
+Hold is not judged before the clock tree, and DRC not before routing. The
+placement area of r03b is the flow's design area, which includes taps, port
+buffers and the scan enable tree.
