@@ -7,7 +7,7 @@ import sys
 source, target, top, *ports = sys.argv[1:]
 text = open(source).read()
 
-module = re.search(r"module %s\((.*?)\);" % re.escape(top), text, re.S)
+module = re.search(r"module %s\s*\((.*?)\);" % re.escape(top), text, re.S)
 names = [name.strip() for name in module.group(1).split(",")]
 kept = ", ".join(name for name in names if name not in ports)
 text = text[:module.start(1)] + kept + text[module.end(1):]
