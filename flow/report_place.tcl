@@ -8,6 +8,7 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set out $::env(PLACE_OUT)
 set design $::env(DESIGN)
 write_def $out/$design.place.def
+write_verilog $out/$design.place.v
 
 # slow corner with 5% on-chip variation, ideal clocks, wires from the placement
 set_timing_derate -early 0.95
