@@ -141,3 +141,105 @@ check-floorplan-bad:
 	    grep -q "^FAIL $$rule" build/check_floorplan_bad.log || { echo "check-floorplan-bad: $$rule not reported"; exit 1; }; \
 	  done
 	@echo "check-floorplan-bad: the bad floorplan fails as expected"
+
+.PHONY: views-partition picture-partition floorplan-top place-top check-floorplan-top check-floorplan-top-bad
+
+# partition views for the top: LEF abstract and Liberty at each corner, every corner in a session of its own
+
+corner_libs_of = $(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(1)_$(2)_nldm_211120.lib.gz INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+  OA_$(1)_$(2)_nldm_211120.lib.gz SIMPLE_$(1)_$(2)_nldm_211120.lib.gz SEQ_$(1)_$(2)_nldm_220123.lib)
+VIEW_LIBS_slow := $(SS_LIBS)
+VIEW_LIBS_typical := $(foreach vt,$(VTS),$(call corner_libs_of,$(vt),TT)) $(MACRO_LIB)
+VIEW_LIBS_fast := $(foreach vt,$(VTS),$(call corner_libs_of,$(vt),FF)) $(MACRO_LIB)
+VIEW_CORNERS := slow typical fast
+PARTITION_VIEWS := build/sgw_partition/views
+PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/sgw_partition.lef $(VIEW_CORNERS:%=$(PARTITION_VIEWS)/sgw_partition_%.lib)
+VIEW_CMD = FLOW_HOME=$(FLOW_HOME) VIEW_SDC=$(PARTITION_SDC) $(LAYPNR_CMD) flow/sgw_partition/views.tcl
+
+build/sgw_partition/views.sha: place-partition FORCE
+	$(call stamp,$@,$(PARTITION_RESULTS)/3_place.odb flow/sgw_partition/views.tcl $(PARTITION_CONSTRAINTS),$(VIEW_CORNERS))
+
+$(PARTITION_VIEWS)/sgw_partition.lef: build/sgw_partition/views.sha
+	@mkdir -p $(@D)
+	@echo "LEF abstract of sgw_partition, log in $(@D)/lef.log"
+	@VIEW_DB=$(PARTITION_RESULTS)/3_place.odb VIEW_LIBS='$(VIEW_LIBS_slow)' VIEW_LEF=$@ $(VIEW_CMD) > $(@D)/lef.log 2>&1 \
+	  || { tail -20 $(@D)/lef.log; exit 1; }
+
+$(PARTITION_VIEWS)/sgw_partition_tree.odb: build/sgw_partition/views.sha
+	@mkdir -p $(@D)
+	@echo "trial clock tree of sgw_partition, log in $(@D)/tree.log"
+	@VIEW_DB=$(PARTITION_RESULTS)/3_place.odb VIEW_LIBS='$(VIEW_LIBS_slow)' VIEW_TREE=$@ $(VIEW_CMD) > $(@D)/tree.log 2>&1 \
+	  || { tail -20 $(@D)/tree.log; exit 1; }
+
+$(PARTITION_VIEWS)/sgw_partition_%.lib: $(PARTITION_VIEWS)/sgw_partition_tree.odb
+	@echo "$* timing view of sgw_partition, log in $(@D)/$*.log"
+	@VIEW_DB=$< VIEW_CORNER=$* VIEW_LIBS='$(VIEW_LIBS_$*)' VIEW_LIB=$@ $(VIEW_CMD) > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; exit 1; }
+
+views-partition: $(PARTITION_VIEW_FILES)
+	@grep -H 'SIZE' $(PARTITION_VIEWS)/sgw_partition.lef
+
+# pictures are drawn by OpenROAD from the DEF, since the router writes a database that it cannot read
+PICTURE_LEFS := $(CHECK_LEFS)
+PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS) $(2)' PICTURE_DEF=$(1) PICTURE_FILE=$(3) \
+  openroad -no_init -no_splash -exit flow/sgw/picture.tcl
+
+picture-partition: place-partition
+	$(call PICTURE,build/sgw_partition/place/sgw_partition.place.def,,build/sgw_partition/place/sgw_partition_place.png) \
+	  > build/sgw_partition/place/picture.log 2>&1 || { tail -20 build/sgw_partition/place/picture.log; exit 1; }
+
+# top layout through the stock flow, the partitions by their views
+TOP_WORK := build/sgw
+TOP_RESULTS := $(TOP_WORK)/results/asap7/sgw/base
+TOP_HOOKS := $(filter-out flow/sgw/picture.tcl flow/sgw/report_place.tcl,$(wildcard flow/sgw/*.tcl flow/*.tcl))
+TOP_FLOW = $(ORFS_CMD) DESIGN_CONFIG=$(CURDIR)/flow/sgw/config.mk \
+  WORK_HOME=$(TOP_WORK) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' PARTITION_VIEWS=$(CURDIR)/$(PARTITION_VIEWS) \
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+build/sgw/layout.sha: build/sgw/synth/sgw.v $(PARTITION_VIEW_FILES) FORCE
+	$(call stamp,$@,$< $(PARTITION_VIEW_FILES) $(TOP_CONSTRAINTS) flow/sgw/config.mk $(TOP_HOOKS),$(LAYOUT_DONT_USE))
+
+$(TOP_RESULTS)/1_2_yosys.v: build/sgw/layout.sha
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
+	mkdir -p $(@D)
+	cp build/sgw/synth/sgw.v $@
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+
+floorplan-top: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_FLOW) $(TOP_RESULTS)/2_floorplan.odb
+	cp $(TOP_WORK)/reports/asap7/sgw/base/power_sources.toml build/sgw/power_sources.toml
+
+place-top: floorplan-top
+	$(TOP_FLOW) $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc
+	mkdir -p build/sgw/place
+	PLACE_DB=$(TOP_RESULTS)/3_place.odb PLACE_SDC=$(TOP_RESULTS)/3_place.sdc PLACE_OUT=build/sgw/place \
+	  FLOW_HOME=$(FLOW_HOME) LIBS='$(SS_LIBS) $(PARTITION_VIEWS)/sgw_partition_slow.lib' \
+	  $(LAYPNR_CMD) flow/sgw/report_place.tcl 2>&1 | tee build/sgw/place/report.log
+	$(call PICTURE,build/sgw/place/sgw.place.def,$(PARTITION_VIEWS)/sgw_partition.lef,build/sgw/place/sgw_place.png) \
+	  > build/sgw/place/picture.log 2>&1 || { tail -20 build/sgw/place/picture.log; exit 1; }
+
+# floorplan and scan rules on the placed top
+CHECK_TOP_FLOORPLAN = CHECK_MODE=top CHECK_LEFS='$(CHECK_LEFS) $(PARTITION_VIEWS)/sgw_partition.lef' CHECK_DEF=$(1) \
+  CHECK_CONFIG=flow/sgw/config.mk openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-top: place-top
+	$(call CHECK_TOP_FLOORPLAN,build/sgw/place/sgw.place.def)
+
+# the same check must fail on the placed top with one partition flipped and another moved off its column
+check-floorplan-top-bad: place-top
+	sed -E -e 's/^( *- u_partition5 sgw_partition .*\) )FS ;/\1N ;/' \
+	  -e 's/^( *- u_partition2 sgw_partition \+ FIXED \( )[0-9]+/\1312004/' \
+	  build/sgw/place/sgw.place.def > build/sgw/check_floorplan_bad.def
+	@status=0; \
+	  $(call CHECK_TOP_FLOORPLAN,build/sgw/check_floorplan_bad.def) > build/sgw/check_floorplan_bad.log 2>&1 || status=$$?; \
+	  test $$status -eq 1 || { echo "check-floorplan-top-bad: exit $$status, expected 1"; exit 1; }; \
+	  for rule in partition_rows partition_tracks pins_eu; do \
+	    grep -q "^FAIL $$rule" build/sgw/check_floorplan_bad.log || { echo "check-floorplan-top-bad: $$rule not reported"; exit 1; }; \
+	  done
+	@echo "check-floorplan-top-bad: the bad floorplan fails as expected"
+
+# equivalence, early sign-off, function checks and continuous integration
+include checks.mk
+
+# clock tree, routing and finishing of the partition
+-include flow/backend.mk

@@ -66,22 +66,101 @@ foreach inst [$block getInsts] {
     lappend flops [list [center $inst x] [center $inst y] $inst]
   }
 }
-set flops [lsort -integer -index 0 $flops]
-set count [llength $flops]
+
+# with SCAN_TAILS_AT_PORTS, each segment ends on the flop nearest its scan_out pin, so that the long wire
+# to a distant pin lies on a shift path and not on the functional path from the last flop to the port
+set strip_flops $flops
+set tails [dict create]
+if {[info exists ::env(SCAN_TAILS_AT_PORTS)]} {
+  for {set segment 0} {$segment < $segments} {incr segment} {
+    set box [[lindex [[$block findBTerm "scan_out\[$segment\]"] getBPins] 0] getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest -1
+    set index 0
+    foreach entry $strip_flops {
+      lassign $entry x y inst
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {($nearest < 0 || $distance < $best) && (![info exists ::env(SCAN_LAST_EXCLUDE)]
+          || ![string match $::env(SCAN_LAST_EXCLUDE) [$inst getName]])} {
+        set nearest $index
+        set best $distance
+      }
+      incr index
+    }
+    dict set tails $segment [lindex $strip_flops $nearest]
+    set strip_flops [lreplace $strip_flops $nearest $nearest]
+  }
+}
+set strip_flops [lsort -integer -index 0 $strip_flops]
+set count [llength $strip_flops]
+
+# segment heads: the scan_in ports, or instances named by SCAN_HEADS, whose numbered fields give the order
+set heads {}
+if {[info exists ::env(SCAN_HEADS)]} {
+  foreach inst [$block getInsts] {
+    set fields [lrange [regexp -inline -- $::env(SCAN_HEADS) [$inst getName]] 1 end]
+    if {[llength $fields] == 0} {
+      continue
+    }
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && ![$iterm isSpecial]} {
+        lappend heads [list $fields [center $inst x] [$iterm getNet]]
+      }
+    }
+  }
+  for {set field [expr {[llength [lindex $heads 0 0]] - 1}]} {$field >= 0} {incr field -1} {
+    set heads [lsort -integer -index [list 0 $field] $heads]
+  }
+} else {
+  for {set segment 0} {$segment < $segments} {incr segment} {
+    lappend heads [list $segment 0 [port_net $block "scan_in\[$segment\]"]]
+  }
+}
+if {[llength $heads] != $segments} {
+  error "scan: [llength $heads] segment heads for $segments segments"
+}
+
+# strips go to the segments in the order of their heads from west to east, so each strip lies near its head
+set order {}
+for {set segment 0} {$segment < $segments} {incr segment} {
+  lappend order [list $segment [lindex $heads $segment 1]]
+}
+set strip_of [dict create]
+foreach entry [lsort -integer -index 1 $order] {
+  dict set strip_of [lindex $entry 0] [dict size $strip_of]
+}
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-set start 0
 for {set segment 0} {$segment < $segments} {incr segment} {
-  set end [expr {($segment + 1) * $count / $segments}]
-  set strip [lrange $flops $start [expr {$end - 1}]]
+  set strip_index [dict get $strip_of $segment]
+  set start [expr {$strip_index * $count / $segments}]
+  set end [expr {($strip_index + 1) * $count / $segments}]
+  set strip [lrange $strip_flops $start [expr {$end - 1}]]
   set half [expr {([llength $strip] + 1) / 2}]
   set upward [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
   set downward [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
-  set start $end
+  set ordered [concat $upward $downward]
+  if {[dict exists $tails $segment]} {
+    lappend ordered [dict get $tails $segment]
+  }
 
-  set previous [port_net $block "scan_in\[$segment\]"]
+  # a synchronizer's first stage never ends a segment, since the scan output would then cross clock domains
+  if {[info exists ::env(SCAN_LAST_EXCLUDE)]} {
+    for {set last [expr {[llength $ordered] - 1}]} {$last >= 0} {incr last -1} {
+      if {![string match $::env(SCAN_LAST_EXCLUDE) [[lindex $ordered $last 2] getName]]} {
+        break
+      }
+    }
+    if {$last >= 0} {
+      set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
+    }
+  }
+
+  set previous [lindex $heads $segment 2]
   set chain {}
-  foreach entry [concat $upward $downward] {
+  foreach entry $ordered {
     set inst [lindex $entry 2]
     [$inst findITerm SI] connect $previous
     set previous [output_net $block $inst]

@@ -1,0 +1,50 @@
+# equivalence of the placed partition, scan stitched, against the RTL
+PLACE_EQUIV := build/sgw_partition/equiv_place
+
+equiv-place-partition: build/sgw_partition/equiv/in/ref.v
+	@test -s build/sgw_partition/place/sgw_partition.place.v || { echo "error: no placed netlist, run make place-partition"; exit 1; }
+	rm -rf $(PLACE_EQUIV)
+	mkdir -p $(PLACE_EQUIV)/in
+	cp build/sgw_partition/equiv/in/ref.v build/sgw_partition/equiv/in/ref.v.boxes $(PLACE_EQUIV)/in/
+	cp -r build/sgw_partition/synth/stages $(PLACE_EQUIV)/in/stages
+	python3 tools/remove_ports.py build/sgw_partition/place/sgw_partition.place.v $(PLACE_EQUIV)/in/net.v sgw_partition $(SCAN_OUTPUTS)
+	@echo "equivalence of the placed sgw_partition, log in $(PLACE_EQUIV)/equiv.log"
+	@cd $$(realpath $(PLACE_EQUIV)) && \
+	  SS_LIBS="$(SS_LIBS)" THREADS=$(THREADS) bash $(CURDIR)/$(EQCHECK_JOB) sgw_partition clk scan_en > job.yaml && \
+	  $(EQCHECK_CMD) job.yaml > equiv.log 2>&1 || { tail -30 equiv.log; exit 1; }
+	@tail -5 $(PLACE_EQUIV)/equiv.log
+
+# constraints and taps of each level before routing
+early-partition:
+	signoff run signoff/sgw_partition.toml --early build/sgw_partition/place/sgw_partition.place.def --out build/signoff/early_partition
+
+early-top:
+	signoff run signoff/sgw.toml --early build/sgw/synth/sgw.v --out build/signoff/early_top
+
+# the sign-off command's function checks, with mutants, at each level
+function-partition:
+	signoff run signoff/sgw_partition.toml --only lock,design,bench,mutants --out build/signoff/function_partition
+
+function-top:
+	signoff run signoff/sgw.toml --only lock,design,bench,mutants --out build/signoff/function_top
+
+.PHONY: equiv-place-partition early-partition early-top function-partition function-top ci
+
+# continuous integration: every step runs, and the summary counts them
+CI_STEPS := function-partition function-top place-partition equiv-place-partition early-partition early-top \
+  check-floorplan check-floorplan-bad
+
+ci:
+	@mkdir -p build/ci
+	@passed=0; failed=0; \
+	  for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	      result=PASS; passed=$$((passed + 1)); \
+	    else \
+	      result=FAIL; failed=$$((failed + 1)); tail -25 build/ci/$$step.log; \
+	    fi; \
+	    echo "ci: $$result $$step ($$(( $$(date +%s) - start )) s)"; \
+	  done; \
+	  echo "$$passed passed, $$failed failed"; \
+	  test $$failed -eq 0

@@ -1,0 +1,38 @@
+foreach library $::env(VIEW_LIBS) {
+  read_liberty $library
+}
+read_db $::env(VIEW_DB)
+
+# without a driving cell on clk, which the model would count into every arc
+set ::timing_views 1
+read_sdc $::env(VIEW_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# the top applies its own on-chip variation to the model's arcs, so only the register file's derate stays inside
+unset_timing_derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# trial clock tree on the placed partition. The model carries the clock's delay to every register,
+# and the placed netlist has none: its root gate alone would drive 7,000 clock pins in about 30 ns.
+if {[info exists ::env(VIEW_TREE)]} {
+  set_wire_rc -clock -layer M5
+  clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  report_clock_latency
+  write_db $::env(VIEW_TREE)
+}
+
+if {[info exists ::env(VIEW_LIB)]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+  set cell [[ord::get_db_block] getName]
+  write_timing_model -library_name ${cell}_$::env(VIEW_CORNER) $::env(VIEW_LIB)
+}
+
+if {[info exists ::env(VIEW_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
