@@ -24,3 +24,5 @@ LAYPNR_CMD = $(LAYPNR) -no_init -threads $(THREADS) -exit
 
 # simulation
 POPPY_CMD = $(POPPY) sim
+# simulation with the kit's cell models and their timing left out: $(1) top, $(2) file list, $(3) seed
+SIM_CMD = $(POPPY_CMD) -nospecify --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) --seed $(3) --top $(1) -f $(2)
