@@ -241,5 +241,8 @@ check-floorplan-top-bad: place-top
 # equivalence, early sign-off, function checks and continuous integration
 include checks.mk
 
+# reset from X, scan shift through every chain, throughput at the ends of the ENTRIES range
+include scripts/checks_own.mk
+
 # clock tree, routing and finishing of the partition
 -include flow/backend.mk

@@ -7,6 +7,7 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 set out $::env(PLACE_OUT)
 write_def $out/sgw.place.def
+write_verilog $out/sgw.place.v
 
 # slow corner with 5% on-chip variation, ideal clocks, the partitions by their slow views
 set_timing_derate -early 0.95
