@@ -145,8 +145,10 @@ netlists and layout that it also lists still run at sign-off.
      - minor
      - The chain length includes the top's share and is recomputed when
        ``ENTRIES`` is set, 1,488 at 32.
-     - chain check, scan shift simulation
-     - specified
+     - chain check on the placed partition and top, scan shift simulation
+       (32 chains of 1,485 to 1,488 flops, each shifts through in as many
+       cycles)
+     - closed (placement)
    * - R13
      - 180 ps from the partition's clock pin to its flops is too short for a
        gate and four to five buffer levels of RVT clock cells at SS.
@@ -162,7 +164,10 @@ netlists and layout that it also lists still run at sign-off.
      - minor
      - The entry lifetime is derived in the specification and the throughput
        is measured at 16 and 48.
-     - test=workload at ``ENTRIES`` = 16 and 48
+     - test=workload at ``ENTRIES`` = 16 and 48 (throughput check): 100% at
+       48, but 93% at 16, where an entry lives about 61 cycles. Allocating
+       the entry when the request is posted rather than when the descriptor
+       is accepted would take about 11 cycles off its life.
      - open
    * - S1
      - With one request queue per partition, a head request waiting for one
@@ -186,8 +191,10 @@ netlists and layout that it also lists still run at sign-off.
        positive-level on the second partition's clock before the ``scan_clk0``
        registers. From phase 3 the 1.25 ns of the phase spacing remains and is
        closed in the top's shift timing.
-     - scan shift simulation with a capture between shifts, chain check, flat
-       timing in shift
+     - scan shift simulation through all 32 chains of the placed netlists
+       with the four staggered phases passes, and fails when one latch is
+       bypassed. A capture between shifts and flat shift timing are not run
+       yet.
      - open
    * - S3
      - The any-valid flag covered only scoreboard entries. A message that
@@ -225,6 +232,8 @@ netlists and layout that it also lists still run at sign-off.
        request, and its synchronizer and acknowledge reset to 1, so a request
        raised before a core reset is dropped. A start written during the reset
        waits in the register domain and runs after it.
-     - test=mbist (start with messages queued) passes. No run yet writes a
-       start across a core reset.
-     - open
+     - test=mbist (start with messages queued, and with responses
+       outstanding), test=core_reset (start written just before a core reset
+       with traffic running: no message is corrupted, and MBIST runs whole or
+       not at all)
+     - closed (bench)
