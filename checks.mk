@@ -18,7 +18,7 @@ equiv-place-partition: build/sgw_partition/equiv/in/ref.v
 early-partition:
 	signoff run signoff/sgw_partition.toml --early build/sgw_partition/place/sgw_partition.place.def --out build/signoff/early_partition
 
-early-top:
+early-top: build/sgw/synth/sgw.v
 	signoff run signoff/sgw.toml --early build/sgw/synth/sgw.v --out build/signoff/early_top
 
 # the sign-off command's function checks, with mutants, at each level
@@ -31,8 +31,8 @@ function-top:
 .PHONY: equiv-place-partition early-partition early-top function-partition function-top ci
 
 # continuous integration: every step runs, and the summary counts them
-CI_STEPS := function-partition function-top place-partition equiv-place-partition early-partition early-top \
-  check-floorplan check-floorplan-bad
+CI_STEPS := function-partition function-top place-partition equiv-place-partition early-partition views-partition \
+  early-top check-floorplan check-floorplan-bad reset-sim reset-sim-bad
 
 ci:
 	@mkdir -p build/ci
