@@ -54,6 +54,16 @@ scheme = "static"
 from = ["partition_id"]
 reason = "tied to the partition's number at the top and never changes"
 
+[[allow]]
+what = "unread_input"
+names = ["eu_desc[39]", "eu_desc[56]", "eu_desc[57]", "eu_desc[58]", "eu_desc[59]", "eu_desc[60]", "eu_desc[61]", "eu_desc[62]", "eu_desc[63]"]
+reason = "reserved descriptor bits, which the interface specification says are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["in_tag[6]", "in_tag[7]", "in_tag[8]", "in_tag[9]", "in_tag[10]", "in_tag[11]", "in_tag[12]", "in_tag[13]", "in_tag[14]", "in_tag[15]"]
+reason = "the top routes responses by the partition number, and the partition looks up the entry by bits 5 to 0 alone"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
