@@ -42,6 +42,29 @@ export SCAN_SEGMENTS = 8
 export SCAN_SEGMENT_LIMIT = 687
 export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)/scan_stitch.tcl
 
+# clock tree
+# both corners in every stage, since hold repair from the tree on needs the fast one
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
+  -max_skew 40 -max_slew 50
+export PRE_CTS_TCL = $(HOOK_DIR)/sgw_partition/cts_setup.tcl
+export POST_CTS_TCL = $(HOOK_DIR)/sgw_partition/cts.tcl
+# the two clock pins of an SRAM weigh 50 fF, more than a leaf of the tree drives
+export SRAM_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC_FILE = $(SDC_FILE)
+export TREE_PDN_TCL = $(PDN_TCL)
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 15
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/sgw_partition/route.tcl
+# detailed routing starts only from a global route without overflow and within this setup slack (ps)
+export ROUTE_START_SLACK = -20
+
+# finishing
+export POST_FINAL_REPORT_TCL = $(HOOK_DIR)/sgw_partition/final.tcl
