@@ -99,8 +99,9 @@ netlists and layout that it also lists still run at sign-off.
      - The budget follows the real crossing. With the latches moved to the top
        (S2), ``scan_out`` is launched by a flop at the rising edge and has half
        the shift period. Its functional paths carry a written exception.
-     - partition timing on ``scan_out`` in all three modes, flat timing of
-       the shift crossings
+     - partition timing on ``scan_out`` in all three modes (passes at
+       sign-off of the routed partition: setup +256 ps in shift and capture),
+       flat timing of the shift crossings (not run)
      - open
    * - R8
      - At 114 x 88 um and 53% utilization, 1,622 um2 remain for 22,000
@@ -109,8 +110,9 @@ netlists and layout that it also lists still run at sign-off.
      - serious
      - Outline derived from the first synthesis at 53%, 124.848 x 97.740 um,
        and die about 546 x 274 um.
-     - utilization, on the placed partition and at 53% on the routed one
-     - open
+     - utilization, on the placed partition (51.4%) and on the routed one
+       (53.2% at sign-off)
+     - closed (layout)
    * - R9
      - Wake-up registers on the root net ahead of the gate see the clock 100
        to 150 ps before the gated flops. As port registers they break the port
@@ -119,7 +121,8 @@ netlists and layout that it also lists still run at sign-off.
      - The enable registers are balanced to the gated tree. The enable
        launched at the leaves still has about 500 ps of slack at the gate.
      - clock skew and insertion, flat timing (enable setup at SS), port skew
-       at sign-off
+       at sign-off (routed partition: the enable registers arrive with the
+       gated tree, port skew 8.8 ps); flat timing not run
      - open
    * - R10
      - Idle power held only at the typical corner passes while SS fails,
@@ -136,8 +139,10 @@ netlists and layout that it also lists still run at sign-off.
      - minor
      - Only M5 is counted over the macros, and the gaps between the pairs,
        which carry M3 as well, are sized from the congestion map.
-     - global-route congestion over the SRAM row, no overflow
-     - open
+     - global-route congestion over the SRAM row, no overflow (routed
+       partition: no overflow after the extra iterations, no router
+       violations)
+     - closed (layout)
    * - R12
      - The chain estimate left out the top's registers. At ``ENTRIES`` = 48 a
        chain reaches about 1,495 flops, and phase 0 carries about 32% of all
@@ -155,7 +160,8 @@ netlists and layout that it also lists still run at sign-off.
      - minor
      - Split into 340 ps for the top and 240 ps for the partition, with LVT
        clock cells.
-     - clock skew and insertion, flat at SS
+     - clock skew and insertion, flat at SS (routed partition: about 196 ps
+       from the clk pin, 16.7 ps skew; the top's share is not measured yet)
      - open
    * - R14
      - At ``ENTRIES`` = 16 with 1-register messages an entry lives about 57
