@@ -60,6 +60,24 @@ proc remove_unread {net} {
   odb::dbNet_destroy $net
 }
 
+# the last flop also drives logic, so the port gets a buffer of its own at the pin
+proc output_buffer {block port net segment} {
+  set master [[ord::get_db] findMaster $::env(SCAN_OUTPUT_BUFFER)]
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$segment"]
+  set port_net [odb::dbNet_create $block [$port getName]]
+  $port connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setPlacementStatus PLACED
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -167,11 +185,19 @@ for {set segment 0} {$segment < $segments} {incr segment} {
     lappend chain [$inst getName]
   }
 
-  # the scan output leaves its tie cell for the last flop of the segment
+  # the scan output leaves its tie cell for the last flop of the segment. A tie net that other pins keep
+  # is renamed, since a written netlist would join a net of the port's name to the port again.
   set port [$block findBTerm "scan_out\[$segment\]"]
   set tied [$port getNet]
   $port disconnect
-  $port connect $previous
+  if {$tied ne "NULL" && [$tied getName] eq [$port getName]} {
+    $tied rename "scan_out_${segment}_tie"
+  }
+  if {[info exists ::env(SCAN_OUTPUT_BUFFER)]} {
+    output_buffer $block $port $previous $segment
+  } else {
+    $port connect $previous
+  }
   if {$tied ne "NULL"} {
     remove_unread $tied
   }

@@ -41,6 +41,7 @@ export SCAN_SEGMENTS = 8
 # a chain of 1500 flops at most holds two partition segments and about 125 top registers
 export SCAN_SEGMENT_LIMIT = 687
 export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)/scan_stitch.tcl
+export SCAN_OUTPUT_BUFFER = BUFx2_ASAP7_75t_R
 
 # clock tree
 # both corners in every stage, since hold repair from the tree on needs the fast one
@@ -55,7 +56,6 @@ export POST_CTS_TCL = $(HOOK_DIR)/sgw_partition/cts.tcl
 export SRAM_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILE = $(SDC_FILE)
-export TREE_PDN_TCL = $(PDN_TCL)
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 15
 

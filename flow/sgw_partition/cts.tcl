@@ -101,49 +101,6 @@ foreach inst_name [dict keys $sram_pins] {
 # repair would shrink them below what the SRAMs' clock pins need
 set_dont_touch [get_cells sram_clock_buffer_*]
 
-# nets that kept a port's name when the port moved to another net are renamed, since a written netlist
-# would join them to the port again
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  set named [$block findNet $name]
-  if {$named ne "NULL" && $named ne [$bterm getNet]} {
-    regsub -all {\[(\d+)\]} $name {_\1} flat_name
-    $named rename "${flat_name}_inner"
-    puts "clock tree: net $name renamed ${flat_name}_inner, away from its port"
-  }
-}
-
-# outputs that share their net with logic get a buffer at the pin, as the stitched scan outputs need
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set output_index 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 1} {
-    set driver [[[lindex $iterms 0] getInst] getMaster]
-    if {[regexp {^(BUF|TIE)} [$driver getName]]} {
-      continue
-    }
-  }
-  set name [$bterm getName]
-  set buffer [odb::dbInst_create $block $buffer_master "output_buffer_$output_index"]
-  $bterm disconnect
-  set port_net [odb::dbNet_create $block $name]
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
-  lassign [box_center [$bterm getBBox]] x y
-  set core [$block getCoreArea]
-  $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}] \
-    [expr {min(max($y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
-  $buffer setPlacementStatus PLACED
-  puts "clock tree: $name gets [$buffer getName]"
-  incr output_index
-}
-
 # port budgets count from the registers' mean arrival once the tree stands
 set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC_FILE)

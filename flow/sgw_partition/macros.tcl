@@ -36,7 +36,8 @@ set macro_height [expr {double([$master getHeight]) / $dbu}]
 set edge_gap [expr {($core_width - 8 * $macro_width) / 8}]
 set pair_pitch [expr {2 * $macro_width + 2 * $edge_gap}]
 set row_y [expr {$core_y + $::env(MACRO_ROW_CENTER) * $core_height - $macro_height / 2}]
-set row_y [expr {round($row_y / 0.54) * 0.54}]
+# a multiple of 4.32 um lies on a row pair and puts the clock pins on the M4 tracks
+set row_y [expr {round($row_y / 4.32) * 4.32}]
 puts [format "macros: row at y %.2f um, gaps %.2f um at the edges and %.2f um between pairs" \
   $row_y $edge_gap [expr {2 * $edge_gap}]]
 
