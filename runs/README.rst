@@ -17,6 +17,7 @@ r03b  partition placement         +86.2   0     \-     0        \-    6,011     
 r04   block     RTL testbench     \-      \-    \-     \-       \-    \-         r04_workload_throughput.rst
 r05   top       placement         +53.0   0     \-     13 edges \-    \-         r05_top_place.rst
 r06   partition GDS, sign-off     +47.7   0     +12.8  0        0     4,289      r06_partition_signoff.rst
+r07   partition GDS               +67.8   0     +11.9  1 edge   0     \-         r07_partition_grid.rst
 ===== ========= ================= ======= ===== ====== ======== ===== ========== ===============
 
 Hold is not judged before the clock tree, and DRC not before routing. The
