@@ -97,7 +97,7 @@ equiv-partition: build/sgw_partition/synth/sgw_partition.v build/sgw_partition/e
 # partition layout through the stock flow, from the synthesized netlist
 PARTITION_WORK := build/sgw_partition
 PARTITION_RESULTS := $(PARTITION_WORK)/results/asap7/sgw_partition/base
-PARTITION_HOOKS := $(wildcard flow/sgw_partition/*.tcl flow/*.tcl)
+PARTITION_HOOKS := $(filter-out flow/sgw_partition/views.tcl,$(wildcard flow/sgw_partition/*.tcl flow/*.tcl))
 PARTITION_FLOW = $(ORFS_CMD) DESIGN_CONFIG=$(CURDIR)/flow/sgw_partition/config.mk \
   WORK_HOME=$(PARTITION_WORK) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   -o $(PARTITION_RESULTS)/1_2_yosys.v -o $(PARTITION_RESULTS)/1_2_yosys.sdc
@@ -156,13 +156,29 @@ PARTITION_VIEWS := build/sgw_partition/views
 PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/sgw_partition.lef $(VIEW_CORNERS:%=$(PARTITION_VIEWS)/sgw_partition_%.lib)
 VIEW_CMD = FLOW_HOME=$(FLOW_HOME) VIEW_SDC=$(PARTITION_SDC) $(LAYPNR_CMD) flow/sgw_partition/views.tcl
 
-build/sgw_partition/views.sha: place-partition FORCE
-	$(call stamp,$@,$(PARTITION_RESULTS)/3_place.odb flow/sgw_partition/views.tcl $(PARTITION_CONSTRAINTS),$(VIEW_CORNERS))
+# views of the routed partition with its extracted wires (route), or of the placed one with a trial tree (tree)
+VIEW_SOURCE ?= route
+VIEW_INPUTS_route := $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.spef
+VIEW_INPUTS_tree := $(PARTITION_RESULTS)/3_place.odb
+VIEW_DB_route := $(PARTITION_RESULTS)/6_final.odb
+VIEW_DB_tree := $(PARTITION_RESULTS)/3_place.odb
+VIEW_LIB_DB_route := $(PARTITION_RESULTS)/6_final.odb
+VIEW_LIB_DB_tree := $(PARTITION_VIEWS)/sgw_partition_tree.odb
+VIEW_SPEF_route := $(PARTITION_RESULTS)/6_final.spef
+VIEW_SPEF_tree :=
+
+# the routed databases come from final-partition, which is not run from here
+VIEW_PREREQUISITES_route := $(VIEW_INPUTS_route)
+VIEW_PREREQUISITES_tree := place-partition
+
+build/sgw_partition/views.sha: $(VIEW_PREREQUISITES_$(VIEW_SOURCE)) FORCE
+	$(call require,$(VIEW_DB_$(VIEW_SOURCE)),VIEW_SOURCE must be route or tree)
+	$(call stamp,$@,$(VIEW_INPUTS_$(VIEW_SOURCE)) flow/sgw_partition/views.tcl $(PARTITION_CONSTRAINTS),$(VIEW_CORNERS) $(VIEW_SOURCE))
 
 $(PARTITION_VIEWS)/sgw_partition.lef: build/sgw_partition/views.sha
 	@mkdir -p $(@D)
 	@echo "LEF abstract of sgw_partition, log in $(@D)/lef.log"
-	@VIEW_DB=$(PARTITION_RESULTS)/3_place.odb VIEW_LIBS='$(VIEW_LIBS_slow)' VIEW_LEF=$@ $(VIEW_CMD) > $(@D)/lef.log 2>&1 \
+	@VIEW_DB=$(VIEW_DB_$(VIEW_SOURCE)) VIEW_LIBS='$(VIEW_LIBS_slow)' VIEW_LEF=$@ $(VIEW_CMD) > $(@D)/lef.log 2>&1 \
 	  || { tail -20 $(@D)/lef.log; exit 1; }
 
 $(PARTITION_VIEWS)/sgw_partition_tree.odb: build/sgw_partition/views.sha
@@ -171,9 +187,11 @@ $(PARTITION_VIEWS)/sgw_partition_tree.odb: build/sgw_partition/views.sha
 	@VIEW_DB=$(PARTITION_RESULTS)/3_place.odb VIEW_LIBS='$(VIEW_LIBS_slow)' VIEW_TREE=$@ $(VIEW_CMD) > $(@D)/tree.log 2>&1 \
 	  || { tail -20 $(@D)/tree.log; exit 1; }
 
-$(PARTITION_VIEWS)/sgw_partition_%.lib: $(PARTITION_VIEWS)/sgw_partition_tree.odb
-	@echo "$* timing view of sgw_partition, log in $(@D)/$*.log"
-	@VIEW_DB=$< VIEW_CORNER=$* VIEW_LIBS='$(VIEW_LIBS_$*)' VIEW_LIB=$@ $(VIEW_CMD) > $(@D)/$*.log 2>&1 \
+$(PARTITION_VIEWS)/sgw_partition_%.lib: $(if $(filter tree,$(VIEW_SOURCE)),$(PARTITION_VIEWS)/sgw_partition_tree.odb,build/sgw_partition/views.sha)
+	@mkdir -p $(@D)
+	@echo "$* timing view of sgw_partition from the $(VIEW_SOURCE) database, log in $(@D)/$*.log"
+	@VIEW_DB=$(VIEW_LIB_DB_$(VIEW_SOURCE)) VIEW_SPEF=$(VIEW_SPEF_$(VIEW_SOURCE)) VIEW_CORNER=$* \
+	  VIEW_LIBS='$(VIEW_LIBS_$*)' VIEW_LIB=$@ $(VIEW_CMD) > $(@D)/$*.log 2>&1 \
 	  || { tail -20 $(@D)/$*.log; exit 1; }
 
 views-partition: $(PARTITION_VIEW_FILES)
@@ -244,5 +262,6 @@ include checks.mk
 # reset from X, scan shift through every chain, throughput at the ends of the ENTRIES range
 include scripts/checks_own.mk
 
-# clock tree, routing and finishing of the partition
+# clock tree, routing and finishing of both levels
 -include flow/backend.mk
+-include flow/backend_top.mk

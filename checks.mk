@@ -28,10 +28,22 @@ function-partition:
 function-top:
 	signoff run signoff/sgw.toml --only lock,design,bench,mutants --out build/signoff/function_top
 
-.PHONY: equiv-place-partition early-partition early-top function-partition function-top ci
+# views of the placed partition through a trial clock tree, for an early look at the top without routing
+views-placed-partition:
+	$(MAKE) --no-print-directory views-partition VIEW_SOURCE=tree
+
+# every level to GDS, the whole sign-off of each, and the project's own checks
+signoff:
+	$(MAKE) --no-print-directory final-partition
+	signoff run signoff/sgw_partition.toml --out build/signoff/sgw_partition
+	$(MAKE) --no-print-directory views-partition final-top
+	signoff run signoff/sgw.toml --out build/signoff/sgw
+	$(MAKE) --no-print-directory reset-sim scan-shift throughput-entries
+
+.PHONY: equiv-place-partition early-partition early-top function-partition function-top views-placed-partition signoff ci
 
 # continuous integration: every step runs, and the summary counts them
-CI_STEPS := function-partition function-top place-partition equiv-place-partition early-partition views-partition \
+CI_STEPS := function-partition function-top place-partition equiv-place-partition early-partition views-placed-partition \
   early-top check-floorplan check-floorplan-bad reset-sim reset-sim-bad
 
 ci:

@@ -14,6 +14,7 @@ export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/sgw_partition.lef
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/sgw_partition_slow.lib
 
 # floorplan
+export TOOL_HOOKS = $(abspath $(dir $(DESIGN_CONFIG))/../../tools/hooks)
 export HOOK_DIR = $(abspath $(dir $(DESIGN_CONFIG))/..)
 export PARTITION_INSTANCES = u_partition0 u_partition1 u_partition2 u_partition3 u_partition4 u_partition5 u_partition6 u_partition7
 export TOP_WEST_CHANNEL = 10
@@ -48,9 +49,37 @@ export SCAN_LAST_EXCLUDE = *.meta$$*
 export SCAN_TAILS_AT_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)/scan_stitch.tcl
 
+# clock tree
+# both corners from here on, each with its own view of the partition, since hold repair needs the fast one
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/sgw_partition_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/sgw_partition_fast.lib
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
+  -max_skew 40 -max_slew 50
+export PRE_CTS_TCL = $(HOOK_DIR)/sgw/cts_setup.tcl
+export POST_CTS_TCL = $(HOOK_DIR)/sgw/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# buffer removal took the port buffers off 101 inputs
+export SKIP_BUFFER_REMOVAL = 1
+export TREE_SDC_FILE = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
+
 # routing: the top crosses the partitions on M7 only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# the stock repair after global routing buffered 19,000 nets into and over the partitions against crosstalk and padded
+# thousands of hold ends, which overflowed the spine, so the POST_GLOBAL_ROUTE_TCL hook repairs setup and hold alone
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/sgw/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/sgw/route.tcl
+# detailed routing starts only within this setup slack (ps) at global route
+export ROUTE_START_SLACK = -20
 
 # finishing
 export PRE_FINAL_REPORT_TCL = $(HOOK_DIR)/sgw/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(HOOK_DIR)/sgw/final.tcl
+export PARTITION_GDS ?= $(abspath build/sgw_partition/final/final.gds)
+export ADDITIONAL_GDS = $(PARTITION_GDS)
+# the partition's register files have no layout of their own
+export GDS_ALLOW_EMPTY = fake.*

@@ -13,6 +13,15 @@ unset_timing_derate
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
+# wires of the routed partition from its extraction, those of a placed one estimated
+proc view_parasitics {} {
+  if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    read_spef $::env(VIEW_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 # trial clock tree on the placed partition. The model carries the clock's delay to every register,
 # and the placed netlist has none: its root gate alone would drive 7,000 clock pins in about 30 ns.
 if {[info exists ::env(VIEW_TREE)]} {
@@ -27,8 +36,9 @@ if {[info exists ::env(VIEW_TREE)]} {
 
 if {[info exists ::env(VIEW_LIB)]} {
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  view_parasitics
   set_clock_latency -source 0 [all_clocks]
+  report_clock_latency
   set cell [[ord::get_db_block] getName]
   write_timing_model -library_name ${cell}_$::env(VIEW_CORNER) $::env(VIEW_LIB)
 }
