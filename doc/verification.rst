@@ -180,6 +180,16 @@ the figure reached.
      - the workload run with ``ENTRIES`` set to 16 and to 48 in a copy of the
        package built outside the tree, at least 99% on both ports
 
+Of these, five exist as make targets, each with a case that must make it fail:
+``check-floorplan`` and ``check-floorplan-top`` (utilization, floorplan rules
+and the chain check on the placed layouts), ``scan-shift`` (on the placed
+netlists, without the capture cycle so far), ``reset-sim`` (on the RTL, not yet
+on the final netlist) and ``throughput-entries``. Hold buffer area and SLVT
+share are read from the flow's stage figures and the sign-off report, not yet
+by a script of their own. Idle power, flat timing, flat clock skew and
+insertion, scaled IR drop and MBIST on the netlists are not written yet, and
+stand in ``signoff/pending``.
+
 Coverage and mutants
 ====================
 
