@@ -269,6 +269,8 @@ include scripts/mbist_netlist.mk
 include scripts/power_area.mk
 # static IR drop at 1.25 times the worse of the functional and shift loads
 include scripts/ir_scaled.mk
+# the top's M4.W.3 with the SRAM pins inside the partitions drawn in
+include scripts/drc_sram_pins.mk
 
 # clock tree, routing and finishing of both levels
 -include flow/backend.mk

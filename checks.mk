@@ -39,13 +39,13 @@ signoff:
 	$(MAKE) --no-print-directory views-partition final-top
 	signoff run signoff/sgw.toml --out build/signoff/sgw
 	$(MAKE) --no-print-directory -k reset-sim scan-shift throughput-entries mbist-netlist idle-power cell-shares ir-scaled \
-	  scan-clocks-top flat-clock flat-timing
+	  scan-clocks-top flat-clock flat-timing drc-sram-pins
 
 .PHONY: equiv-place-partition early-partition early-top function-partition function-top views-placed-partition signoff ci
 
 # continuous integration: every step runs, and the summary counts them
 CI_STEPS := function-partition function-top place-partition equiv-place-partition early-partition views-placed-partition \
-  early-top check-floorplan check-floorplan-bad reset-sim reset-sim-bad
+  early-top check-floorplan check-floorplan-bad reset-sim reset-sim-bad drc-sram-pins-bad
 
 ci:
 	@mkdir -p build/ci
