@@ -23,6 +23,7 @@ r09   partition sign-off, PASS     +79.8   0     +11.6  \-       0     4,311    
 r10   partition sign-off, PASS     +71.8   0     +12.4  \-       0     4,319      r10_partition_entries.rst
 r11   partition sign-off, PASS     +70.0   0     +12.7  \-       0     4,296      r11_partition_input_gates.rst
 r12   top       GDS, sign-off     +132    0     -93.9  67 edges 0     4,797      r12_top_signoff.rst
+r13   partition sign-off, PASS     +70.0   0     +12.7  \-       0     4,296      r13_partition_frozen_rtl.rst
 ===== ========= ================= ======= ===== ====== ======== ===== ========== ===============
 
 Hold is not judged before the clock tree, and DRC not before routing. The
