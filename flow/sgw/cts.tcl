@@ -55,6 +55,10 @@ set_propagated_clock [all_clocks]
 # shift paths get hold repair with the enable left free
 unset_case_analysis [get_ports scan_en]
 
+# the kit's delay cells, which the flow bars with the other weak cells, pad a hold end with about half the area
+# of buffers
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+
 # the tree builder moves the clock gates, which leaves long enable wires behind them
 estimate_parasitics -placement
 repair_design

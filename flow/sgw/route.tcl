@@ -4,8 +4,10 @@ source $::env(HOOK_DIR)/sgw/figures.tcl
 # setup here ended worse than it began and was taken back.
 global_route -start_incremental
 estimate_parasitics -global_routing
-# only the ends under the margin get hold buffers. Unbounded, the repair also padded 1,900 ends that met it against
-# crosstalk, which sign-off does not count, with 4,100 buffers.
+# only the ends under the margin get hold buffers, the kit's delay cells among them as after the clock tree.
+# Unbounded, the repair also padded 1,900 ends that met it against crosstalk, which sign-off does not count, with
+# 4,100 buffers.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 source $::env(TOOL_HOOKS)/route_repair.tcl
 
 detailed_placement
