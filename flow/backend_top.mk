@@ -16,20 +16,46 @@ route-top: cts-top
 	$(call top_figures,global route,$(TOP_LOGS)/5_1_grt.log)
 	@grep -h -E 'Number of violations|DRT-0199' $(TOP_LOGS)/5_2_route.log | tail -1
 
+# ECO on the routed top, one session a step: scan clock legs matched, then hold repaired in capture and in shift,
+# then the functional mode's setup and hold. Its database is the routed design of a flow variant of its own.
+ECO_LOGS := $(TOP_WORK)/logs/asap7/sgw/eco
+ECO_SESSION = ECO_MODE=$(1) ECO_SDC=constraints/sgw_$(if $(filter legs,$(1)),capture,$(1)).sdc ECO_IN=$(2) ECO_OUT=$(3) ECO_HOLD_MARGIN=2 \
+  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/sgw/eco.tcl RUN_LOG_NAME_STEM=eco_$(1)
+
+build/sgw/eco.sha: FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc flow/sgw/eco.tcl $(TOP_CONSTRAINTS) \
+	  $(wildcard tools/hooks/eco_*.tcl) flow/sgw/config.mk,)
+
+$(TOP_FINAL_RESULTS)/5_route.odb: build/sgw/eco.sha
+	rm -rf $(TOP_FINAL_RESULTS) $(ECO_LOGS) $(TOP_WORK)/reports/asap7/sgw/eco $(TOP_WORK)/objects/asap7/sgw/eco
+	mkdir -p $(TOP_FINAL_RESULTS)
+	$(call ECO_SESSION,legs,$(TOP_RESULTS)/5_route.odb,$(TOP_FINAL_RESULTS)/eco_legs.odb) > /dev/null
+	$(call ECO_SESSION,capture,$(TOP_FINAL_RESULTS)/eco_legs.odb,$(TOP_FINAL_RESULTS)/eco_capture.odb) > /dev/null
+	$(call ECO_SESSION,shift,$(TOP_FINAL_RESULTS)/eco_capture.odb,$(TOP_FINAL_RESULTS)/eco_shift.odb) > /dev/null
+	$(call ECO_SESSION,func,$(TOP_FINAL_RESULTS)/eco_shift.odb,$(TOP_FINAL_RESULTS)/eco_func.odb) > /dev/null
+	@grep -h -E '^eco' $(ECO_LOGS)/eco_legs.log $(ECO_LOGS)/eco_capture.log $(ECO_LOGS)/eco_shift.log $(ECO_LOGS)/eco_func.log
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_FINAL_RESULTS)/5_route.sdc
+	cp $(TOP_FINAL_RESULTS)/eco_func.odb $@
+
+.PHONY: eco-top
+eco-top: route-top
+	$(MAKE) --no-print-directory $(TOP_FINAL_RESULTS)/5_route.odb
+
 # final report and GDS with the partition merged, then the files that sign-off reads
-final-top: route-top
-	$(TOP_FLOW) $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
-	$(call top_figures,final,$(TOP_LOGS)/6_report.log)
+final-top: eco-top
+	$(TOP_FLOW) FLOW_VARIANT=eco -o $(TOP_FINAL_RESULTS)/5_route.odb -o $(TOP_FINAL_RESULTS)/5_route.sdc \
+	  $(TOP_FINAL_RESULTS)/6_final.def $(TOP_FINAL_RESULTS)/6_final.gds
+	$(call top_figures,final,$(ECO_LOGS)/6_report.log)
 	mkdir -p $(TOP_FINAL)
-	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/final.def
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/final.gds
+	cp $(TOP_FINAL_RESULTS)/6_final.def $(TOP_FINAL)/final.def
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_FINAL)/final.gds
 	cp build/sgw/synth/sgw.v build/sgw/synth/synth.v
 
 # hand-off views for cluster integration: GDS, LEF, Liberty, netlists, parasitics and constraints of both levels,
 # taken from the routed databases (run final-partition, views-partition and final-top first)
 HANDOFF := build/handoff
 HANDOFF_FILES := $(BACKEND_FINAL)/final.gds $(PARTITION_VIEW_FILES) $(PARTITION_RESULTS)/6_final.v \
-  $(PARTITION_RESULTS)/6_final.spef $(TOP_FINAL)/final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef
+  $(PARTITION_RESULTS)/6_final.spef $(TOP_FINAL)/final.gds $(TOP_FINAL_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.spef
 
 .PHONY: handoff
 handoff:
@@ -42,8 +68,8 @@ handoff:
 	cp $(PARTITION_RESULTS)/6_final.spef $(HANDOFF)/sgw_partition/sgw_partition.spef
 	cp $(PARTITION_CONSTRAINTS) $(HANDOFF)/sgw_partition/
 	cp $(TOP_FINAL)/final.gds $(HANDOFF)/sgw/sgw.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/sgw/sgw.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/sgw/sgw.spef
+	cp $(TOP_FINAL_RESULTS)/6_final.v $(HANDOFF)/sgw/sgw.v
+	cp $(TOP_FINAL_RESULTS)/6_final.spef $(HANDOFF)/sgw/sgw.spef
 	cp $(TOP_CONSTRAINTS) $(HANDOFF)/sgw/
 	@if [ -s build/ir_scaled/ir_results.tsv ]; then cp build/ir_scaled/ir_results.tsv $(HANDOFF)/ir_results.tsv; \
 	  else echo "handoff: no IR results yet, run make ir-scaled"; fi

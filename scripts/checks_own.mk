@@ -123,7 +123,6 @@ throughput-entries-bad:
 
 # capture arrivals of the four scan clock trunks at the partitions, on the routed top
 .PHONY: scan-clocks-top scan-clocks-top-bad
-TOP_FINAL_RESULTS := build/sgw/results/asap7/sgw/base
 SCAN_CLOCKS = FLOW_HOME=$(FLOW_HOME) LIBS='$(SS_LIBS) $(PARTITION_VIEWS)/sgw_partition_slow.lib' \
   SCAN_CLOCK_DB=$(TOP_FINAL_RESULTS)/6_final.odb SCAN_CLOCK_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef \
   SCAN_CLOCK_SDC=$(1) SCAN_CLOCK_SPREAD=20 PARTITION_INSTANCES='$(shell sed -n 's/^export PARTITION_INSTANCES = //p' flow/sgw/config.mk)' \

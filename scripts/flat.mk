@@ -17,9 +17,10 @@ FLAT_SIGNOFF_CORNER_fast := FF
 # (FLAT_SOURCE=flow or signoff sets both levels)
 flat_from = $(or $(FLAT_SOURCE),$(if $(wildcard build/signoff/$(1)/layout/final.v),signoff,flow))
 flat_netlist_signoff = build/signoff/$(1)/layout/final.v
-flat_netlist_flow = build/$(1)/results/asap7/$(1)/base/6_final.v
+flat_results = build/$(1)/results/asap7/$(1)/$(if $(filter sgw,$(1)),eco,base)
+flat_netlist_flow = $(flat_results)/6_final.v
 flat_spef_signoff = build/signoff/$(1)/parasitics/$(FLAT_SIGNOFF_CORNER_$(2)).spef
-flat_spef_flow = build/$(1)/results/asap7/$(1)/base/6_final.spef
+flat_spef_flow = $(flat_results)/6_final.spef
 
 FLAT_TOP_NETLIST ?= $(call flat_netlist_$(call flat_from,sgw),sgw)
 FLAT_PARTITION_NETLIST ?= $(call flat_netlist_$(call flat_from,sgw_partition),sgw_partition)

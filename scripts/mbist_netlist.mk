@@ -1,7 +1,7 @@
 .PHONY: mbist-netlist mbist-netlist-bad
 
 # mbist of all 64 SRAMs through the register port, on the final netlists
-MBIST_TOP_NETLIST ?= build/sgw/results/asap7/sgw/base/6_final.v
+MBIST_TOP_NETLIST ?= build/sgw/results/asap7/sgw/eco/6_final.v
 MBIST_PARTITION_NETLIST ?= build/sgw_partition/results/asap7/sgw_partition/base/6_final.v
 MBIST_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 MBIST_CELLS := build/mbist_netlist/cells

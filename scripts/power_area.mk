@@ -18,9 +18,9 @@ netlist_stage = $(if $(filter %6_final.v,$(1)),final,$(if $(filter %.place.v,$(1
 # final netlists with their parasitics when they exist, else the placed and then the synthesized ones
 POWER_PARTITION_NETLIST ?= $(call first_file,$(PARTITION_RESULTS)/6_final.v build/sgw_partition/place/sgw_partition.place.v \
   build/sgw_partition/synth/sgw_partition.v)
-POWER_TOP_NETLIST ?= $(call first_file,$(TOP_RESULTS)/6_final.v build/sgw/place/sgw.place.v build/sgw/synth/sgw.v)
+POWER_TOP_NETLIST ?= $(call first_file,$(TOP_FINAL_RESULTS)/6_final.v build/sgw/place/sgw.place.v build/sgw/synth/sgw.v)
 POWER_PARTITION_SPEF ?= $(if $(filter final,$(call netlist_stage,$(POWER_PARTITION_NETLIST))),$(PARTITION_RESULTS)/6_final.spef)
-POWER_TOP_SPEF ?= $(if $(filter final,$(call netlist_stage,$(POWER_TOP_NETLIST))),$(TOP_RESULTS)/6_final.spef)
+POWER_TOP_SPEF ?= $(if $(filter final,$(call netlist_stage,$(POWER_TOP_NETLIST))),$(TOP_FINAL_RESULTS)/6_final.spef)
 POWER_VIEWS := $(foreach corner,$(POWER_CORNERS),$(PARTITION_VIEWS)/sgw_partition_$(POWER_VIEW_$(corner)).lib)
 
 # the simulator and the recipes below stay within the thread budget
@@ -151,7 +151,7 @@ idle-power-bad: $(POWER_AREA)/inputs.sha
 # hold buffer and SLVT shares of each level's layout, the final one when it exists
 CELL_SHARES_PARTITION_DEF ?= $(call first_file,build/sgw_partition/final/final.def $(PARTITION_RESULTS)/6_final.def \
   build/sgw_partition/place/sgw_partition.place.def)
-CELL_SHARES_TOP_DEF ?= $(call first_file,build/sgw/final/final.def $(TOP_RESULTS)/6_final.def build/sgw/place/sgw.place.def)
+CELL_SHARES_TOP_DEF ?= $(call first_file,build/sgw/final/final.def $(TOP_FINAL_RESULTS)/6_final.def build/sgw/place/sgw.place.def)
 CELL_SHARES_LEFS = $(CHECK_LEFS) $(PARTITION_VIEWS)/sgw_partition.lef
 CELL_SHARES = python3 scripts/cell_shares.py --lef $(CELL_SHARES_LEFS)
 
@@ -160,7 +160,7 @@ cell-shares:
 	$(call require,$(CELL_SHARES_TOP_DEF),no top DEF)
 	@$(CELL_SHARES) --level partition=$(CELL_SHARES_PARTITION_DEF)*8 --level top=$(CELL_SHARES_TOP_DEF) \
 	  $(addprefix --log partition=,$(wildcard build/sgw_partition/logs/asap7/sgw_partition/base/*.log)) \
-	  $(addprefix --log top=,$(wildcard build/sgw/logs/asap7/sgw/base/*.log))
+	  $(addprefix --log top=,$(wildcard build/sgw/logs/asap7/sgw/base/*.log build/sgw/logs/asap7/sgw/eco/eco_*.log))
 
 # a small partition whose hold buffers and SLVT cells are both over their bars
 cell-shares-bad:

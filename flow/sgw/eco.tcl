@@ -1,0 +1,265 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(HOOK_DIR)/sgw/figures.tcl
+
+set mode $::env(ECO_MODE)
+read_db $::env(ECO_IN)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TOOL_HOOKS)/extraction_estimates.tcl
+set block [ord::get_db_block]
+
+# the routed wires, for each corner
+proc read_extraction {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+read_extraction eco_$mode
+
+# port budgets count from the registers' mean arrival, as at sign-off
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+# The scan clocks of the partitions reach no edge-triggered register of the top, where the router's copy of the
+# constraints' helper looks for the reference of their port budgets, so those budgets would count from the ideal
+# edge, 600 ps early. Sign-off counts them from the lockup latch on that clock nearest the latches' mean arrival,
+# and so are they counted here, for hold. Their setup is judged in the functional session and at sign-off.
+proc partition_clock {name} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $name/clk]}
+  if {![regexp {\((scan_clk\d|core_clk) \^\)} $text -> clock]} {
+    error "eco: no clock at $name/clk"
+  }
+  return $clock
+}
+
+# the partition that an input port drives, through its port buffers
+proc port_partition {port} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match u_partition* [$inst getName]]} {
+        return [$inst getName]
+      }
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  error "eco: $port reaches no partition"
+}
+
+proc latch_reference {clock} {
+  set arrivals {}
+  foreach cell [get_cells -filter "ref_name =~ D?Lx1_ASAP7_75t_R"] {
+    set pin [get_pins [get_full_name $cell]/CLK]
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      dict set arrivals [get_full_name $pin] [expr {($early + $late) / 2}]
+    }
+  }
+  if {![dict size $arrivals]} {
+    error "eco: no lockup latch on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set best ""
+  dict for {pin arrival} $arrivals {
+    if {$best eq "" || abs($arrival - $mean) < abs([dict get $arrivals $best] - $mean)} {
+      set best $pin
+    }
+  }
+
+  # the clock buffer that drives the latch stands for it, since the router's timer takes a budget that counts from a
+  # falling-edge latch as counting from the ideal edge
+  set latch [[ord::get_db_block] findInst [file dirname $best]]
+  set driver [[[$latch findITerm CLK] getNet] getFirstOutput]
+  return "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+}
+
+if {$mode ne "func"} {
+  set inputs {}
+  set outputs {}
+  foreach name $::env(PARTITION_INSTANCES) {
+    set clock [partition_clock $name]
+    if {$clock ne "scan_clk0"} {
+      regexp {(\d+)$} $name -> index
+      dict lappend inputs $clock {*}[get_ports -quiet -filter "direction == input" eu${index}_*]
+      dict lappend outputs $clock {*}[get_ports -quiet -filter "direction == output" eu${index}_*]
+    }
+  }
+  foreach port [get_ports scan_in*] {
+    set name [port_partition [get_full_name $port]]
+    if {[partition_clock $name] ne "scan_clk0"} {
+      dict lappend inputs [partition_clock $name] $port
+    }
+  }
+  foreach clock [lsort -unique [concat [dict keys $inputs] [dict keys $outputs]]] {
+    set reference [latch_reference $clock]
+    if {[dict exists $inputs $clock]} {
+      unset_input_delay -clock $clock [dict get $inputs $clock]
+      set_input_delay -clock $clock -reference_pin [get_pins $reference] -min 0 [dict get $inputs $clock]
+    }
+    if {[dict exists $outputs $clock]} {
+      unset_output_delay -clock $clock [dict get $outputs $clock]
+      set_output_delay -clock $clock -reference_pin [get_pins $reference] -min 0 [dict get $outputs $clock]
+    }
+    set counts [lmap ports [list $inputs $outputs] {expr {[dict exists $ports $clock] ? [llength [dict get $ports $clock]] : 0}}]
+    puts [format "eco: %d inputs and %d outputs on %s count from %s" {*}$counts $clock $reference]
+  }
+}
+
+# clock pins of the edge-triggered registers below a clock multiplexer, through buffers and clock gates
+proc tree_sinks {mux} {
+  set sinks {}
+  set nets [list [[[ord::get_db_block] findInst $mux] findITerm Y]]
+  set nets [list [[lindex $nets 0] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|ICG)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+# How much later each multiplexer's registers see the scan clock than the core clock's alignment asks. The core
+# and partition multiplexers are compared at their inputs, since their trees below are shared by both clocks. The
+# register clock's registers are held to the core clock's top registers.
+proc leg_offsets {} {
+  set offsets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_(partition|core)_clock_mux\d*\.u_mux$} $name]} {
+      dict set offsets $name [expr {[get_property [get_pins $name/B1] arrival_max_rise] - \
+        [get_property [get_pins $name/A1] arrival_max_rise]}]
+    }
+  }
+  set core u_core_clock_mux.u_mux
+  set register u_reg_clock_mux.u_mux
+  dict set offsets $register [expr {[dict get $offsets $core] + \
+    [mean_arrival [tree_sinks $register]] - [mean_arrival [tree_sinks $core]]}]
+  return $offsets
+}
+
+# delay buffers ahead of a multiplexer's scan input, next to the chain that the clock tree stage left there
+proc add_leg_delay {mux count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(SCAN_TRUNK_BUFFER)]
+  set inst [$block findInst $mux]
+  set pin [$inst findITerm B1]
+  set net [$pin getNet]
+  set location [$inst getLocation]
+  unset_dont_touch $mux
+  unset_dont_touch [$net getName]
+  $pin disconnect
+  set created {}
+  for {set index 0} {$index < $count} {incr index} {
+    set stem "[string map {. _} $mux]_scan_trim"
+    set serial 0
+    while {[$block findInst ${stem}_$serial] ne "NULL"} {
+      incr serial
+    }
+    set buffer [odb::dbInst_create $block $master ${stem}_$serial]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${stem}_net_$serial]
+    [$buffer findITerm Y] connect $net
+    lappend created [$buffer getName] [$net getName]
+  }
+  $pin connect $net
+  foreach name [concat $mux $created] {
+    set_dont_touch $name
+  }
+}
+
+proc report_leg_offsets {offsets} {
+  set latest [tcl::mathfunc::max {*}[dict values $offsets]]
+  dict for {name offset} $offsets {
+    puts [format "eco: %s scan leg %.1f ps before the latest" $name [expr {$latest - $offset}]]
+  }
+}
+
+# Each scan leg is delayed to the latest, so that the test modes see the functional skews between the partitions'
+# pins and the top's registers, and the register clock's registers come level with the core clock's. The port
+# budgets count from a reference register that the constraints pick from the clock tree as it stands when they are
+# read, so this session only matches the legs, and the repairs read the constraints again in sessions of their own.
+if {$mode eq "legs"} {
+  report_partition_clocks "eco, before leg matching"
+  set step $::env(SCAN_LEG_STEP)
+  source $::env(TOOL_HOOKS)/eco_edits_open.tcl
+  for {set round 1} {$round <= 2} {incr round} {
+    set offsets [leg_offsets]
+    report_leg_offsets $offsets
+    set latest [tcl::mathfunc::max {*}[dict values $offsets]]
+    set added 0
+    # the first round rounds to the nearest buffer, the second only adds where a whole buffer is still missing, since
+    # a buffer more where less is missing widens the spread again
+    set bias [expr {$round == 1 ? 0.5 : 0.0}]
+    dict for {name offset} $offsets {
+      set count [expr {int(floor(($latest - $offset) / $step + $bias))}]
+      if {$count > 0} {
+        add_leg_delay $name $count
+        incr added $count
+        puts [format "eco: round %d, %d delay buffers ahead of %s" $round $count $name]
+      }
+    }
+    if {$added == 0} {
+      break
+    }
+    source $::env(TOOL_HOOKS)/eco_edits_route.tcl
+  }
+  global_route -end_incremental
+  report_leg_offsets [leg_offsets]
+  report_partition_clocks "eco, after leg matching"
+  write_db $::env(ECO_OUT)
+  exit
+}
+
+# hold, and any setup that the buffers cost, on the extracted wires of this mode. The kit's delay cells, which the
+# flow bars with the other weak cells, pad an end with about half the area of buffers.
+report_end_slack "eco $mode, before repair"
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+source $::env(TOOL_HOOKS)/eco_repair.tcl
+report_end_slack "eco $mode, after repair"
+report_partition_clocks "eco $mode"
+report_stage_figures "eco $mode"
+
+# a repair that leaves setup broken ends the stage. Latches that borrow report a slack of a few femtoseconds under
+# zero, which is no miss.
+foreach corner {slow fast} {
+  set worst [lindex [find_timing_paths -path_delay max -sort_by_slack -corner $corner] 0]
+  if {$worst ne "" && [get_property $worst slack] < -0.5} {
+    error [format "eco %s: setup misses by %.1f ps at the %s corner" $mode [get_property $worst slack] $corner]
+  }
+}
+
+write_db $::env(ECO_OUT)
