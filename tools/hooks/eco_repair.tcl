@@ -3,6 +3,3 @@
 # (about 6,900 buffers at the top). Ends that meet the margin get nothing.
 repair_routed_timing -skip_design -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
   -hold_args {-hold_missed_only} -extract_args [list -ext_model_file $::env(RCX_RULES)]
-
-# the reports that follow read a fresh extraction
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
