@@ -13,23 +13,33 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 over the whole die, across the partitions' M6 supply pins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -extend_to_boundary
-
-# M8 and M9 in pairs under each row and column of bumps, VDD 4 um before and VSS 4 um after the bump centre, and
-# another pair midway between bump rows and columns, so that no cell is more than 25 um from a strap of each rail.
-# With pairs under the bumps alone, the last 35 to 40 um at the north and south edges had no M8 strap of one rail
-# and the drop there read about 8% at 1.25 times the functional load.
-set strap_width 1.6
-set pair_gap [expr {8.0 - $strap_width}]
+# offsets count from the core's corner, on the 1 nm grid
 lassign $::env(TOP_CORE_MARGIN) margin_x margin_y
-set m9_offset [expr {$::bump_x0 - 4.0 - $margin_x}]
-set m8_offset [expr {$::bump_y0 - 4.0 - $margin_y}]
-add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $pair_gap -pitch [expr {$::bump_pitch / 2.0}] \
-  -offset $m8_offset \
+proc core_offset {position pitch margin} {
+  expr {round(fmod($position - $margin, $pitch) * 1000) / 1000.0}
+}
+
+# M7 over the whole die, across the partitions' M6 supply pins, in VDD and VSS pairs at a 13th of the partition pitch
+# so that a pair straddles the middle of every partition. Sign-off's solver draws a partition's current at the middle
+# of each M6 supply pin, and with the nearest M7 strap 4 to 6 um away the M6 pins alone read 1.2% of drop.
+set m7_width 0.544
+set m7_gap 0.224
+set m7_pitch [expr {round(($::partition_width + $::channel) / 13 * 1000) / 1000.0}]
+set partition_middle [expr {$::west_channel + $::partition_width / 2}]
+set m7_offset [core_offset [expr {$partition_middle - ($m7_width + $m7_gap) / 2}] $m7_pitch $margin_x]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_gap -pitch $m7_pitch -offset $m7_offset \
   -starts_with POWER -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $pair_gap -pitch [expr {$::bump_pitch / 2.0}] \
-  -offset $m9_offset \
+
+# M8 and M9 as dense as the kit allows, VDD and VSS alternating at the 1.0 um spacing of wide straps, which leaves
+# each net about 32% of either layer. A bump's feed point lands where its net's M8 and M9 cross nearest its centre.
+set strap_width 1.8
+set strap_gap 1.0
+set strap_pitch [expr {2 * ($strap_width + $strap_gap)}]
+set m9_offset [core_offset [expr {$::bump_x0 - ($strap_width + $strap_gap) / 2}] $strap_pitch $margin_x]
+set m8_offset [core_offset [expr {$::bump_y0 - ($strap_width + $strap_gap) / 2}] $strap_pitch $margin_y]
+add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -offset $m8_offset \
+  -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -offset $m9_offset \
   -starts_with POWER -extend_to_boundary
 
 # cut pitches above M6 keep the via arrays within the kit's spacing rules
