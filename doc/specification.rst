@@ -374,7 +374,12 @@ The top holds the 64 lockup latches of the chains (described under Test), the
 top's scan registers on ``scan_clk0``, and the buffer tree that distributes
 ``scan_en``. The four scan clocks run as matched trunks from the northwest corner
 to the clock multiplexers, so that in capture they arrive within 20 ps of each
-other and capture hold is fixed without touching functional paths.
+other and capture hold is fixed without touching functional paths. After
+routing, an ECO stage measures each multiplexer's scan input against its core
+clock input on the extracted wires and puts delay buffers ahead of the early
+ones, so that the test modes keep the functional skews between the partitions
+and the top, and the register-domain registers come level with the core-domain
+ones. The same stage then repairs hold in capture and shift.
 
 Clock multiplexers
 ------------------
@@ -639,7 +644,25 @@ cross each SRAM's M4 stripes, and the M6 straps are the partition's supply pins.
 The top has M5 and M6 straps over the spine and channels, M7 straps over the
 whole die that land on the partitions' M6 straps, and an M8 and M9 mesh under the
 bumps. Bumps are on a 50 um grid over the whole die, alternating VDD and VSS, and
-each bump feeds the M9 strap below it.
+each bump feeds the M9 strap below it, at the crossing of its net's M8 and M9
+straps nearest the bump's centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Reason
+   * - M7
+     - 0.544 um, VDD and VSS pairs at a 13th of the partition pitch, one pair
+       over the middle of each partition
+     - the partitions' current enters at their M6 pins, which drop 1.2% alone
+       with the nearest M7 strap 4 to 6 um away
+   * - M8, M9
+     - 1.8 um, VDD and VSS alternating with the 1.0 um spacing of wide straps,
+       about 32% of each layer a net
+     - about 27 mA enters at each VDD bump, and a mesh of 1.6 um pairs every
+       25 um read 31% of drop at sign-off
 
 The core clock enters at the middle of the north edge, runs down the channel
 between columns 1 and 2 to the spine, and is distributed by a balanced tree in the

@@ -177,14 +177,21 @@ the figure reached.
        top
    * - hold buffers and SLVT
      - hold buffer area under 8% and SLVT cells at most 32%, at each level
+   * - M4 width with the SRAM pins drawn
+     - the kit deck's M4.W.3 on the top's GDS with the LEF pins of the 64
+       SRAMs inside the partitions drawn in, where sign-off draws none; no
+       marker
    * - MBIST on netlists
      - the mbist run on the final netlists of both levels
    * - throughput at 16 and 48
      - the workload run with ``ENTRIES`` set to 16 and to 48 in a copy of the
        package built outside the tree, at least 99% on both ports
 
-All but flat timing and flat clock skew and insertion exist as make targets,
-each with a twin that runs it on a bad input and passes only when it fails:
+Each exists as a make target with a twin that runs it on a bad input and passes
+only when it fails: ``flat-timing`` and ``flat-clock`` (both levels' final
+netlists, each partition copy with its own parasitics), ``drc-sram-pins`` (the
+top's GDS, against a small case with one via plate on an SRAM stripe and one
+off it),
 ``check-floorplan`` and ``check-floorplan-top`` (utilization, floorplan rules
 and the chain check on the placed layouts), ``scan-shift`` (on the placed
 netlists, without the capture cycle so far), ``reset-sim`` (on the RTL, not yet

@@ -19,7 +19,7 @@ route-top: cts-top
 # ECO on the routed top, one session a step: scan clock legs matched, then hold repaired in capture and in shift,
 # then the functional mode's setup and hold. Its database is the routed design of a flow variant of its own.
 ECO_LOGS := $(TOP_WORK)/logs/asap7/sgw/eco
-ECO_SESSION = ECO_MODE=$(1) ECO_SDC=constraints/sgw_$(if $(filter legs,$(1)),capture,$(1)).sdc ECO_IN=$(2) ECO_OUT=$(3) ECO_HOLD_MARGIN=2 \
+ECO_SESSION = ECO_MODE=$(1) ECO_SDC=constraints/sgw_$(if $(filter legs,$(1)),capture,$(1)).sdc ECO_IN=$(2) ECO_OUT=$(3) ECO_HOLD_MARGIN=3 \
   $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/sgw/eco.tcl RUN_LOG_NAME_STEM=eco_$(1)
 
 build/sgw/eco.sha: FORCE

@@ -72,8 +72,8 @@ export SCAN_LEG_STEP = 16
 # ends on the register clock's registers, which end their segments
 export SCAN_OUTPUT_BUFFER = BUFx2_ASAP7_75t_R
 export SCAN_OUTPUT_STAGES = 8
-# the register clock's multiplexer gets a short scan leg, so that its registers are early in the test modes and the
-# scan chains and register port inputs that end on them keep their hold
+# the register clock's multiplexer gets a short scan leg here, which the ECO stage lengthens after routing until its
+# registers are level with the core clock's in the test modes
 export SCAN_EARLY_MUX = u_reg_clock_mux.u_mux
 export SCAN_EARLY_LEG_STAGES = 3
 export SCAN_LAST_CLOCK = reg_clk

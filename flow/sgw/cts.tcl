@@ -5,9 +5,8 @@ report_partition_clocks "clock tree, unrepaired"
 
 # the scan legs take the core clock's offsets between multiplexers, so that the test modes see the skews that
 # functional repair has seen: a leg gets as many extra buffers beside its multiplexer as the core clock reaches
-# that multiplexer later than the earliest one. The register clock's multiplexer keeps the leg as it is, so that
-# its registers stay early against the core clock's in the test modes, and the scan chains pass from core
-# registers to register-clock registers only.
+# that multiplexer later than the earliest one. The register clock's multiplexer keeps the leg as it is here. The
+# ECO stage measures all legs again on the routed wires and matches them, the register clock's to the core clock's.
 set block [ord::get_db_block]
 set step $::env(SCAN_LEG_STEP)
 set arrivals {}

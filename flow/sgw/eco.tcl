@@ -248,8 +248,71 @@ if {$mode eq "legs"} {
 # flow bars with the other weak cells, pad an end with about half the area of buffers.
 report_end_slack "eco $mode, before repair"
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-source $::env(TOOL_HOOKS)/eco_repair.tcl
+
+# Hold in the test modes may not cost functional setup, which these sessions do not see. The nets from the
+# partitions' scan_out pins to the end latches take no buffer: in the functional mode their latches borrow up to the
+# falling edge, and a buffer there took 115 ps of setup at SS. The functional session below takes back the hold
+# buffers on any other path that misses setup.
+set guarded_nets {}
+if {$mode ne "func"} {
+  foreach name $::env(PARTITION_INSTANCES) {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {[string match scan_out* [[$iterm getMTerm] getName]] && $net ne "NULL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend guarded_nets $net
+      }
+    }
+  }
+}
+
+# functional setup wins over test-mode hold: the hold buffers on paths that miss setup at 1 GHz are removed, and the
+# functional repair below pads their hold again where it has the room
+if {$mode eq "func"} {
+  set taken {}
+  foreach path [find_timing_paths -path_delay max -sort_by_slack -corner slow -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max -0.5] {
+    with_output_to_variable text {report_checks -path_delay max -corner slow -to [get_property $path endpoint]}
+    foreach {match name} [regexp -all -inline {\m(hold\d+)/[A-Z]+\M} $text] {
+      dict set taken $name 1
+    }
+  }
+  if {[dict size $taken]} {
+    source $::env(TOOL_HOOKS)/eco_edits_open.tcl
+    remove_buffers {*}[dict keys $taken]
+    source $::env(TOOL_HOOKS)/eco_edits_route.tcl
+    global_route -end_incremental
+    read_extraction eco_func_0
+  }
+  puts [format "eco func: %d hold buffers on paths that miss setup taken out" [dict size $taken]]
+}
+
+# The repair judges its rounds on a quick extraction that prices only the nets that seem to matter, and a fresh
+# session on the repaired layout then found 24 ends up to 12.7 ps under hold. So each repair is checked on a
+# full extraction and repeated while hold misses.
+proc worst_hold {} {
+  set worst 1e9
+  foreach corner {slow fast} {
+    set path [lindex [find_timing_paths -path_delay min -sort_by_slack -corner $corner] 0]
+    if {$path ne ""} {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  source $::env(TOOL_HOOKS)/eco_repair.tcl
+  read_extraction eco_${mode}_$pass
+  set worst [worst_hold]
+  puts [format "eco %s: repair %d, worst hold %.1f ps on a full extraction" $mode $pass $worst]
+  if {$worst >= 0} {
+    break
+  }
+}
 report_end_slack "eco $mode, after repair"
+foreach net $guarded_nets {
+  $net setDoNotTouch 0
+}
 report_partition_clocks "eco $mode"
 report_stage_figures "eco $mode"
 
