@@ -17,10 +17,12 @@ route-top: cts-top
 	@grep -h -E 'Number of violations|DRT-0199' $(TOP_LOGS)/5_2_route.log | tail -1
 
 # ECO on the routed top, one session a step: scan clock legs matched, then hold repaired in capture and in shift,
-# then the functional mode's setup and hold. Its database is the routed design of a flow variant of its own.
+# then the functional mode's setup and hold, and a second round of the three in which the nets of the functional
+# paths with little setup slack take no hold buffer. Its database is the routed design of a flow variant of its own.
 ECO_LOGS := $(TOP_WORK)/logs/asap7/sgw/eco
-ECO_SESSION = ECO_MODE=$(1) ECO_SDC=constraints/sgw_$(if $(filter legs,$(1)),capture,$(1)).sdc ECO_IN=$(2) ECO_OUT=$(3) ECO_HOLD_MARGIN=3 \
-  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/sgw/eco.tcl RUN_LOG_NAME_STEM=eco_$(1)
+ECO_SESSION = ECO_MODE=$(1) ECO_ROUND=$(4) ECO_SDC=constraints/sgw_$(if $(filter legs,$(1)),capture,$(1)).sdc \
+  ECO_IN=$(2) ECO_OUT=$(3) ECO_HOLD_MARGIN=3 \
+  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/sgw/eco.tcl RUN_LOG_NAME_STEM=eco_$(1)_$(4) > /dev/null
 
 build/sgw/eco.sha: FORCE
 	$(call stamp,$@,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc flow/sgw/eco.tcl $(TOP_CONSTRAINTS) \
@@ -29,13 +31,16 @@ build/sgw/eco.sha: FORCE
 $(TOP_FINAL_RESULTS)/5_route.odb: build/sgw/eco.sha
 	rm -rf $(TOP_FINAL_RESULTS) $(ECO_LOGS) $(TOP_WORK)/reports/asap7/sgw/eco $(TOP_WORK)/objects/asap7/sgw/eco
 	mkdir -p $(TOP_FINAL_RESULTS)
-	$(call ECO_SESSION,legs,$(TOP_RESULTS)/5_route.odb,$(TOP_FINAL_RESULTS)/eco_legs.odb) > /dev/null
-	$(call ECO_SESSION,capture,$(TOP_FINAL_RESULTS)/eco_legs.odb,$(TOP_FINAL_RESULTS)/eco_capture.odb) > /dev/null
-	$(call ECO_SESSION,shift,$(TOP_FINAL_RESULTS)/eco_capture.odb,$(TOP_FINAL_RESULTS)/eco_shift.odb) > /dev/null
-	$(call ECO_SESSION,func,$(TOP_FINAL_RESULTS)/eco_shift.odb,$(TOP_FINAL_RESULTS)/eco_func.odb) > /dev/null
-	@grep -h -E '^eco' $(ECO_LOGS)/eco_legs.log $(ECO_LOGS)/eco_capture.log $(ECO_LOGS)/eco_shift.log $(ECO_LOGS)/eco_func.log
+	$(call ECO_SESSION,legs,$(TOP_RESULTS)/5_route.odb,$(TOP_FINAL_RESULTS)/eco_legs.odb,1)
+	$(call ECO_SESSION,capture,$(TOP_FINAL_RESULTS)/eco_legs.odb,$(TOP_FINAL_RESULTS)/eco_capture_1.odb,1)
+	$(call ECO_SESSION,shift,$(TOP_FINAL_RESULTS)/eco_capture_1.odb,$(TOP_FINAL_RESULTS)/eco_shift_1.odb,1)
+	$(call ECO_SESSION,func,$(TOP_FINAL_RESULTS)/eco_shift_1.odb,$(TOP_FINAL_RESULTS)/eco_func_1.odb,1)
+	$(call ECO_SESSION,capture,$(TOP_FINAL_RESULTS)/eco_func_1.odb,$(TOP_FINAL_RESULTS)/eco_capture_2.odb,2)
+	$(call ECO_SESSION,shift,$(TOP_FINAL_RESULTS)/eco_capture_2.odb,$(TOP_FINAL_RESULTS)/eco_shift_2.odb,2)
+	$(call ECO_SESSION,func,$(TOP_FINAL_RESULTS)/eco_shift_2.odb,$(TOP_FINAL_RESULTS)/eco_func_2.odb,2)
+	@grep -h -E '^eco' $(foreach step,legs_1 capture_1 shift_1 func_1 capture_2 shift_2 func_2,$(ECO_LOGS)/eco_$(step).log)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_FINAL_RESULTS)/5_route.sdc
-	cp $(TOP_FINAL_RESULTS)/eco_func.odb $@
+	cp $(TOP_FINAL_RESULTS)/eco_func_2.odb $@
 
 .PHONY: eco-top
 eco-top: route-top

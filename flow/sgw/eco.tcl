@@ -3,6 +3,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(HOOK_DIR)/sgw/figures.tcl
 
 set mode $::env(ECO_MODE)
+set eco_round $::env(ECO_ROUND)
+set stem eco_${mode}_$eco_round
 read_db $::env(ECO_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TOOL_HOOKS)/extraction_estimates.tcl
@@ -17,7 +19,7 @@ proc read_extraction {name} {
     read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
   }
 }
-read_extraction eco_$mode
+read_extraction $stem
 
 # port budgets count from the registers' mean arrival, as at sign-off
 set ::clock_tree_built 1
@@ -254,24 +256,41 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 # falling edge, and a buffer there took 115 ps of setup at SS. The functional session below takes back the hold
 # buffers on any other path that misses setup.
 set guarded_nets {}
+proc guard_net {net} {
+  if {$net ne "NULL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend ::guarded_nets $net
+  }
+}
 if {$mode ne "func"} {
   foreach name $::env(PARTITION_INSTANCES) {
     foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {[string match scan_out* [[$iterm getMTerm] getName]] && $net ne "NULL" && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend guarded_nets $net
+      if {[string match scan_out* [[$iterm getMTerm] getName]]} {
+        guard_net [$iterm getNet]
       }
     }
+  }
+
+  # in the second round, the nets of paths with little functional setup slack left after the first
+  set critical $::env(RESULTS_DIR)/eco_critical_nets.txt
+  if {$eco_round > 1} {
+    set file [open $critical]
+    foreach name [split [string trim [read $file]] "\n"] {
+      guard_net [$block findNet $name]
+    }
+    close $file
+    puts [format "eco %s: %d nets of paths near functional setup take no hold buffer" $mode [llength $::guarded_nets]]
   }
 }
 
 # functional setup wins over test-mode hold: the hold buffers on paths that miss setup at 1 GHz are removed, and the
 # functional repair below pads their hold again where it has the room
+set conflict_ends {}
 if {$mode eq "func"} {
   set taken {}
   foreach path [find_timing_paths -path_delay max -sort_by_slack -corner slow -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max -0.5] {
+    lappend conflict_ends [get_property $path endpoint]
     with_output_to_variable text {report_checks -path_delay max -corner slow -to [get_property $path endpoint]}
     foreach {match name} [regexp -all -inline {\m(hold\d+)/[A-Z]+\M} $text] {
       dict set taken $name 1
@@ -282,9 +301,37 @@ if {$mode eq "func"} {
     remove_buffers {*}[dict keys $taken]
     source $::env(TOOL_HOOKS)/eco_edits_route.tcl
     global_route -end_incremental
-    read_extraction eco_func_0
+    read_extraction ${stem}_0
   }
   puts [format "eco func: %d hold buffers on paths that miss setup taken out" [dict size $taken]]
+}
+
+# nets on the paths that keep under 30 ps of setup at SS, and on those whose hold buffers were taken out, for the
+# test-mode repairs of the next round, which then pad the other branches into those paths' ends
+proc write_critical_nets {file_name ends} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach path [find_timing_paths -path_delay max -sort_by_slack -corner slow -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 30] {
+    lappend ends [get_property $path endpoint]
+  }
+  foreach end $ends {
+    with_output_to_variable text {report_checks -path_delay max -corner slow -to $end}
+    foreach {match name pin} [regexp -all -inline {\m(\S+)/([A-Z]+)\M} $text] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst isBlock]} {
+        continue
+      }
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set file [open $file_name w]
+  puts $file [join [dict keys $nets] "\n"]
+  close $file
+  puts [format "eco func: %d nets on paths under 30 ps of setup or whose hold buffers were taken out" [dict size $nets]]
 }
 
 # The repair judges its rounds on a quick extraction that prices only the nets that seem to matter, and a fresh
@@ -302,7 +349,7 @@ proc worst_hold {} {
 }
 for {set pass 1} {$pass <= 2} {incr pass} {
   source $::env(TOOL_HOOKS)/eco_repair.tcl
-  read_extraction eco_${mode}_$pass
+  read_extraction ${stem}_$pass
   set worst [worst_hold]
   puts [format "eco %s: repair %d, worst hold %.1f ps on a full extraction" $mode $pass $worst]
   if {$worst >= 0} {
@@ -323,6 +370,10 @@ foreach corner {slow fast} {
   if {$worst ne "" && [get_property $worst slack] < -0.5} {
     error [format "eco %s: setup misses by %.1f ps at the %s corner" $mode [get_property $worst slack] $corner]
   }
+}
+
+if {$mode eq "func"} {
+  write_critical_nets $::env(RESULTS_DIR)/eco_critical_nets.txt $conflict_ends
 }
 
 write_db $::env(ECO_OUT)
