@@ -21,6 +21,13 @@ proc read_extraction {name} {
 }
 read_extraction $stem
 
+# the edits took fillers out where cells went in, and an n-well without filler between it and a tap reaches none
+proc refill {} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+}
+
 # port budgets count from the registers' mean arrival, as at sign-off
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -242,6 +249,7 @@ if {$mode eq "legs"} {
   global_route -end_incremental
   report_leg_offsets [leg_offsets]
   report_partition_clocks "eco, after leg matching"
+  refill
   write_db $::env(ECO_OUT)
   exit
 }
@@ -376,4 +384,5 @@ if {$mode eq "func"} {
   write_critical_nets $::env(RESULTS_DIR)/eco_critical_nets.txt $conflict_ends
 }
 
+refill
 write_db $::env(ECO_OUT)
