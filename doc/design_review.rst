@@ -104,7 +104,7 @@ netlists and layout that it also lists still run at sign-off.
      - partition timing on ``scan_out`` in all three modes (passes at
        sign-off of the routed partition: setup +239 ps in shift and capture),
        flat timing of the shift crossings (``make flat-timing``: setup met in
-       shift; hold misses remain at the top, see ``signoff/pending``)
+       shift; hold misses remain on the port inputs, see ``signoff/pending``)
      - open
    * - R8
      - At 114 x 88 um and 53% utilization, 1,622 um2 remain for 22,000
@@ -208,8 +208,9 @@ netlists and layout that it also lists still run at sign-off.
        closed in the top's shift timing.
      - scan shift simulation through all 32 chains of the placed netlists
        with the four staggered phases passes, and fails when one latch is
-       bypassed. A capture between shifts and flat shift timing are not run
-       yet.
+       bypassed. Flat shift timing (``make flat-timing``) meets setup in shift
+       and misses hold, and every worst path that it reports starts at an
+       input port, as at the top; a capture between shifts is not simulated.
      - open
    * - S3
      - The any-valid flag covered only scoreboard entries. A message that
