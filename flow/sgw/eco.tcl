@@ -34,9 +34,9 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
 # The scan clocks of the partitions reach no edge-triggered register of the top, where the router's copy of the
-# constraints' helper looks for the reference of their port budgets, so those budgets would count from the ideal
-# edge, 600 ps early. Sign-off counts them from the lockup latch on that clock nearest the latches' mean arrival,
-# and so are they counted here, for hold. Their setup is judged in the functional session and at sign-off.
+# constraints' port budget procedure looks for its reference, so those budgets would count from the ideal edge,
+# 600 ps early. Sign-off counts them from the lockup latch on that clock nearest the latches' mean arrival, and so
+# are they counted here, for hold. Their setup is judged in the functional session and at sign-off.
 proc partition_clock {name} {
   with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $name/clk]}
   if {![regexp {\((scan_clk\d|core_clk) \^\)} $text -> clock]} {
@@ -118,7 +118,9 @@ if {$mode ne "func"} {
       unset_output_delay -clock $clock [dict get $outputs $clock]
       set_output_delay -clock $clock -reference_pin [get_pins $reference] -min 0 [dict get $outputs $clock]
     }
-    set counts [lmap ports [list $inputs $outputs] {expr {[dict exists $ports $clock] ? [llength [dict get $ports $clock]] : 0}}]
+    set counts [lmap ports [list $inputs $outputs] {
+      expr {[dict exists $ports $clock] ? [llength [dict get $ports $clock]] : 0}
+    }]
     puts [format "eco: %d inputs and %d outputs on %s count from %s" {*}$counts $clock $reference]
   }
 }
