@@ -24,8 +24,12 @@ r10   partition sign-off, PASS     +71.8   0     +12.4  \-       0     4,319    
 r11   partition sign-off, PASS     +70.0   0     +12.7  \-       0     4,296      r11_partition_input_gates.rst
 r12   top       GDS, sign-off     +132    0     -93.9  67 edges 0     4,797      r12_top_signoff.rst
 r13   partition sign-off, PASS     +70.0   0     +12.7  \-       0     4,296      r13_partition_frozen_rtl.rst
+r14   top       sign-off, stopped  0       0     -29.1  \-       \-    \-         r14_top_eco_and_grid.rst
+r15   top       sign-off, OPEN     0       0     -25.5  5 edges 0     4,700      r15_top_signoff.rst
 ===== ========= ================= ======= ===== ====== ======== ===== ========== ===============
 
-Hold is not judged before the clock tree, and DRC not before routing. The
+Hold is not judged before the clock tree, and DRC not before routing. From r14
+on the top's setup reads 0 because lockup latches borrow; every setup check is
+met. The
 placement area of r03b is the flow's design area, which includes taps, port
 buffers and the scan enable tree.
