@@ -31,7 +31,10 @@ set grf_inputs [get_ports {eu_grf_rd_data[*] eu_grf_wr_ready}]
 set scoreboard_inputs [get_ports {eu_sb_query_valid eu_sb_query_thread[*] eu_sb_query_reg[*] eu_sb_query_count[*]}]
 set eu_inputs [concat $descriptor_inputs $grf_inputs $scoreboard_inputs]
 set_input_delay {*}$outside -max 450 $eu_inputs
-set_input_delay {*}$outside -min 0 $eu_inputs
+# at the top the scan clocks reach these registers about 540 ps after their ports at the fast corner, twice the
+# partition's own insertion, so 5% on-chip variation there asks about 30 ps more hold. the budget keeps 40 ps
+# in every mode, since capture times the same paths as func.
+set_input_delay {*}$outside -min -40 $eu_inputs
 
 set descriptor_outputs [get_ports eu_desc_ready]
 set grf_read_outputs [get_ports {eu_grf_rd_valid eu_grf_rd_addr[*]}]

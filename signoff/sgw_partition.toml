@@ -20,7 +20,7 @@ sdc = ["constraints/sgw_partition_capture.sdc"]
 
 [[timing.port]]
 name = ["eu_*"]
-input_ns = [0.0, 0.45]
+input_ns = [-0.04, 0.45]
 output_ns = [0.0, 0.45]
 
 [[timing.port]]

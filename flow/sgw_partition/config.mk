@@ -15,8 +15,9 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
 export HOOK_DIR = $(abspath $(dir $(DESIGN_CONFIG))/..)
+# the outline was fixed at RTL freeze, from the frozen netlist at 53% utilization
+export PARTITION_DIE_SIZE = 124.416 97.740
 export PARTITION_UTILIZATION = 0.53
-export PARTITION_ASPECT = 94 120
 export PARTITION_CELL_GROWTH = 1.12
 export PARTITION_CORE_MARGIN = 1.296 1.08
 export PRE_FLOORPLAN_TCL = $(HOOK_DIR)/sgw_partition/outline.tcl

@@ -1,4 +1,4 @@
-# core from the netlist: flops at their scan twins' area, macros, 53% of the core
+# fixed outline, and the netlist's planned utilization: flops at their scan twins' area, macros
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -24,16 +24,17 @@ foreach inst [$block getInsts] {
 
 set utilization $::env(PARTITION_UTILIZATION)
 set growth $::env(PARTITION_CELL_GROWTH)
-lassign $::env(PARTITION_ASPECT) aspect_height aspect_width
 lassign $::env(PARTITION_CORE_MARGIN) margin_x margin_y
-set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
-
-# snap the die to 0.432 um across (sites and M5 tracks) and to two rows in height,
-# so that a copy mirrored about x keeps its rails on the rows of the top
-set die_width [expr {ceil((sqrt($core_area * $aspect_width / $aspect_height) + 2 * $margin_x) / 0.432) * 0.432}]
+lassign $::env(PARTITION_DIE_SIZE) die_width die_height
 set core_width [expr {$die_width - 2 * $margin_x}]
-set die_height [expr {ceil(($core_area / $core_width + 2 * $margin_y) / 0.54) * 0.54}]
 set core_height [expr {$die_height - 2 * $margin_y}]
+
+# the outline stays fixed after freeze, so a netlist that no longer fits it stops here
+set planned [expr {($cell_area * $growth + $macro_area) / ($core_width * $core_height)}]
+if {$planned > $utilization + 0.01} {
+  error [format "outline: the netlist needs %.1f%% of the fixed core, over %.0f%%" [expr {100 * $planned}] \
+    [expr {100 * $utilization}]]
+}
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
@@ -42,5 +43,4 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
 puts [format "outline: cells %.1f um2 (scan flops, %.0f%% growth), macros %.1f um2" \
   $cell_area [expr {($growth - 1) * 100}] $macro_area]
 puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, planned utilization %.1f%%" \
-  $die_width $die_height $core_width $core_height \
-  [expr {100 * ($cell_area * $growth + $macro_area) / ($core_width * $core_height)}]]
+  $die_width $die_height $core_width $core_height [expr {100 * $planned}]]
