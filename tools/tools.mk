@@ -14,13 +14,16 @@ SYNTH_ENV = SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SDC='$(3)' SYNTH_FILES='$(4)
 REF_CMD = $(GATESYN) ref --top $(1) $(addprefix --lib ,$(SS_LIBS)) \
   $(addprefix --blackbox ,$(3)) $(addprefix --remove-port ,$(4)) \
   --findings $(2).findings --threads $(THREADS) -o $(2) $(5)
-EQCHECK_JOB := tools/eqcheck_job.sh
-EQCHECK_CMD = $(EQCHECK) --config
+EQUIV_JOB := tools/eqcheck_job.sh
+EQUIV_CMD = $(EQCHECK) --config
+EQCHECK_JOB = $(EQUIV_JOB)
+EQCHECK_CMD = $(EQUIV_CMD)
 
 # place and route
 ORFS_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
-LAYPNR_CMD = $(LAYPNR) -no_init -threads $(THREADS) -exit
+ROUTER_CMD = $(LAYPNR) -no_init -threads $(THREADS) -exit
+LAYPNR_CMD = $(ROUTER_CMD)
 
 # simulation
 POPPY_CMD = $(POPPY) sim
