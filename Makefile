@@ -93,8 +93,8 @@ equiv-partition: build/sgw_partition/synth/sgw_partition.v build/sgw_partition/e
 	cp -r build/sgw_partition/synth/stages build/sgw_partition/equiv/in/stages
 	@echo "equivalence of sgw_partition, log in build/sgw_partition/equiv/equiv.log"
 	@cd $$(realpath build/sgw_partition/equiv) && \
-	  SS_LIBS="$(SS_LIBS)" THREADS=$(THREADS) bash $(CURDIR)/$(EQCHECK_JOB) sgw_partition clk scan_en > job.yaml && \
-	  $(EQCHECK_CMD) job.yaml > equiv.log 2>&1 || { tail -30 equiv.log; exit 1; }
+	  SS_LIBS="$(SS_LIBS)" THREADS=$(THREADS) bash $(CURDIR)/$(EQUIV_JOB) sgw_partition clk scan_en > job.yaml && \
+	  $(EQUIV_CMD) job.yaml > equiv.log 2>&1 || { tail -30 equiv.log; exit 1; }
 	@tail -5 build/sgw_partition/equiv/equiv.log
 
 # partition layout through the stock flow, from the synthesized netlist
@@ -122,7 +122,7 @@ place-partition: $(PARTITION_RESULTS)/1_2_yosys.v
 	mkdir -p build/sgw_partition/place
 	PLACE_DB=$(PARTITION_RESULTS)/3_place.odb PLACE_SDC=$(PARTITION_RESULTS)/3_place.sdc \
 	  PLACE_OUT=build/sgw_partition/place DESIGN=sgw_partition LIBS='$(SS_LIBS)' \
-	  $(LAYPNR_CMD) flow/report_place.tcl 2>&1 | tee build/sgw_partition/place/report.log
+	  $(ROUTER_CMD) flow/report_place.tcl 2>&1 | tee build/sgw_partition/place/report.log
 
 # floorplan and scan rules on the placed partition
 CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -157,7 +157,7 @@ VIEW_LIBS_fast := $(foreach vt,$(VTS),$(call corner_libs_of,$(vt),FF)) $(MACRO_L
 VIEW_CORNERS := slow typical fast
 PARTITION_VIEWS := build/sgw_partition/views
 PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/sgw_partition.lef $(VIEW_CORNERS:%=$(PARTITION_VIEWS)/sgw_partition_%.lib)
-VIEW_CMD = FLOW_HOME=$(FLOW_HOME) VIEW_SDC=$(PARTITION_SDC) $(LAYPNR_CMD) flow/sgw_partition/views.tcl
+VIEW_CMD = FLOW_HOME=$(FLOW_HOME) VIEW_SDC=$(PARTITION_SDC) $(ROUTER_CMD) flow/sgw_partition/views.tcl
 
 # views of the routed partition with its extracted wires (route), or of the placed one with a trial tree (tree)
 VIEW_SOURCE ?= route
@@ -237,7 +237,7 @@ place-top: floorplan-top
 	mkdir -p build/sgw/place
 	PLACE_DB=$(TOP_RESULTS)/3_place.odb PLACE_SDC=$(TOP_RESULTS)/3_place.sdc PLACE_OUT=build/sgw/place \
 	  FLOW_HOME=$(FLOW_HOME) LIBS='$(SS_LIBS) $(PARTITION_VIEWS)/sgw_partition_slow.lib' \
-	  $(LAYPNR_CMD) flow/sgw/report_place.tcl 2>&1 | tee build/sgw/place/report.log
+	  $(ROUTER_CMD) flow/sgw/report_place.tcl 2>&1 | tee build/sgw/place/report.log
 	$(call PICTURE,build/sgw/place/sgw.place.def,$(PARTITION_VIEWS)/sgw_partition.lef,build/sgw/place/sgw_place.png) \
 	  > build/sgw/place/picture.log 2>&1 || { tail -20 build/sgw/place/picture.log; exit 1; }
 

@@ -10,8 +10,8 @@ equiv-place-partition: build/sgw_partition/equiv/in/ref.v
 	python3 tools/remove_ports.py build/sgw_partition/place/sgw_partition.place.v $(PLACE_EQUIV)/in/net.v sgw_partition $(SCAN_OUTPUTS)
 	@echo "equivalence of the placed sgw_partition, log in $(PLACE_EQUIV)/equiv.log"
 	@cd $$(realpath $(PLACE_EQUIV)) && \
-	  SS_LIBS="$(SS_LIBS)" THREADS=$(THREADS) bash $(CURDIR)/$(EQCHECK_JOB) sgw_partition clk scan_en > job.yaml && \
-	  $(EQCHECK_CMD) job.yaml > equiv.log 2>&1 || { tail -30 equiv.log; exit 1; }
+	  SS_LIBS="$(SS_LIBS)" THREADS=$(THREADS) bash $(CURDIR)/$(EQUIV_JOB) sgw_partition clk scan_en > job.yaml && \
+	  $(EQUIV_CMD) job.yaml > equiv.log 2>&1 || { tail -30 equiv.log; exit 1; }
 	@tail -5 $(PLACE_EQUIV)/equiv.log
 
 # constraints and taps of each level before routing

@@ -126,7 +126,7 @@ throughput-entries-bad:
 SCAN_CLOCKS = FLOW_HOME=$(FLOW_HOME) LIBS='$(SS_LIBS) $(PARTITION_VIEWS)/sgw_partition_slow.lib' \
   SCAN_CLOCK_DB=$(TOP_FINAL_RESULTS)/6_final.odb SCAN_CLOCK_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef \
   SCAN_CLOCK_SDC=$(1) SCAN_CLOCK_SPREAD=20 PARTITION_INSTANCES='$(shell sed -n 's/^export PARTITION_INSTANCES = //p' flow/sgw/config.mk)' \
-  $(LAYPNR_CMD) scripts/scan_clocks.tcl
+  $(ROUTER_CMD) scripts/scan_clocks.tcl
 
 scan-clocks-top:
 	@test -s $(TOP_FINAL_RESULTS)/6_final.odb || { echo "scan-clocks-top: FAIL, no routed top, run make final-top"; exit 1; }
