@@ -16,14 +16,11 @@ REF_CMD = $(GATESYN) ref --top $(1) $(addprefix --lib ,$(SS_LIBS)) \
   --findings $(2).findings --threads $(THREADS) -o $(2) $(5)
 EQUIV_JOB := tools/eqcheck_job.sh
 EQUIV_CMD = $(EQCHECK) --config
-EQCHECK_JOB = $(EQUIV_JOB)
-EQCHECK_CMD = $(EQUIV_CMD)
 
 # place and route
 ORFS_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 ROUTER_CMD = $(LAYPNR) -no_init -threads $(THREADS) -exit
-LAYPNR_CMD = $(ROUTER_CMD)
 
 # simulation
 POPPY_CMD = $(POPPY) sim
