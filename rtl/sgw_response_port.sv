@@ -16,45 +16,50 @@ module sgw_response_port
   output logic [GRF_BITS-1:0] head_data
 );
 
+  logic                port_valid;
+  logic [TAG_BITS-1:0] port_tag;
+  logic [GRF_BITS-1:0] port_data;
   logic                skid_valid;
   logic [TAG_BITS-1:0] skid_tag;
   logic [GRF_BITS-1:0] skid_data;
   logic                accept;
-  logic                head_free;
   logic                skid_next;
 
-  assign accept = rsp_valid && rsp_ready;
-  assign head_free = !head_valid || drain;
+  // the skid entry is older than the port register whenever it is full
+  assign head_valid = skid_valid || port_valid;
+  assign head_tag = skid_valid ? skid_tag : port_tag;
+  assign head_data = skid_valid ? skid_data : port_data;
 
-  // ready is registered, so a beat taken while the head waits goes to the skid entry
-  assign skid_next = !head_free && (skid_valid || accept);
+  // every port input is the only load of a register's D pin, except valid, which also opens the data gate
+  // beside the port. ready is registered and high while the skid entry is empty, so a beat taken while the
+  // head waits pushes the waiting beat into the skid entry.
+  assign accept = rsp_valid && rsp_ready;
+  assign skid_next = skid_valid ? !drain : port_valid && !drain;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid <= 1'b0;
+      port_valid <= 1'b0;
       skid_valid <= 1'b0;
       rsp_ready <= 1'b0;
     end else begin
-      head_valid <= !head_free || skid_valid || accept;
+      port_valid <= rsp_ready ? rsp_valid : port_valid;
       skid_valid <= skid_next;
       rsp_ready <= !skid_next;
     end
   end
 
   // data registers, clocked only in the cycles that load them
-  logic head_load;
   logic skid_load;
-  logic head_clk;
+  logic port_clk;
   logic skid_clk;
 
-  assign head_load = head_free && (skid_valid || accept);
-  assign skid_load = !head_free && !skid_valid && accept;
+  assign skid_load = !skid_valid && port_valid && !drain;
 
-  sgw_clock_gate u_head_gate (
+  sgw_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (accept),
     .test_enable (scan_mode),
-    .gated_clk   (head_clk)
+    .gated_clk   (port_clk)
   );
 
   sgw_clock_gate u_skid_gate (
@@ -64,20 +69,14 @@ module sgw_response_port
     .gated_clk   (skid_clk)
   );
 
-  // the port data passes only with a beat taken, so that data driven while valid is low stops here
-  always_ff @(posedge head_clk) begin
-    if (accept && !skid_valid) begin
-      head_tag <= rsp_tag;
-      head_data <= rsp_data;
-    end else begin
-      head_tag <= skid_tag;
-      head_data <= skid_data;
-    end
+  always_ff @(posedge port_clk) begin
+    port_tag <= rsp_tag;
+    port_data <= rsp_data;
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_tag <= rsp_tag;
-    skid_data <= rsp_data;
+    skid_tag <= port_tag;
+    skid_data <= port_data;
   end
 
 endmodule
