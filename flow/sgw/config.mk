@@ -23,6 +23,8 @@ export TOP_EAST_MARGIN = 5
 export TOP_EDGE_MARGIN = 5
 export TOP_SPINE_HEIGHT = 64
 export TOP_CORE_MARGIN = 1.296 1.08
+# the outline fixed at RTL freeze, which the partition's outline and the channels above must give
+export TOP_DIE_SIZE = 544.320 273.780
 export PRE_FLOORPLAN_TCL = $(HOOK_DIR)/sgw/outline.tcl
 export FOOTPRINT_TCL = $(HOOK_DIR)/sgw/pins.tcl
 export POST_FLOORPLAN_TCL = $(HOOK_DIR)/scan_swap.tcl

@@ -1,6 +1,11 @@
 source $::env(HOOK_DIR)/sgw/geometry.tcl
 
 lassign $::env(TOP_CORE_MARGIN) margin_x margin_y
+lassign $::env(TOP_DIE_SIZE) fixed_width fixed_height
+if {abs($::die_width - $fixed_width) > 0.001 || abs($::die_height - $fixed_height) > 0.001} {
+  error [format "outline: die %.3f x %.3f um, the fixed outline is %.3f x %.3f um" $::die_width $::die_height \
+    $fixed_width $fixed_height]
+}
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $::die_width $::die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
   [expr {$::die_width - $margin_x}] [expr {$::die_height - $margin_y}]]
