@@ -111,8 +111,8 @@ netlists and layout that it also lists still run at sign-off.
        non-flop cells after the scan flops and SRAMs, 0.074 um2 a cell, less
        than the smallest two-input gate.
      - serious
-     - Outline derived from the first synthesis at 53%, 124.848 x 97.740 um,
-       and die about 546 x 274 um.
+     - Outline derived from the first synthesis at 53% and fixed at RTL
+       freeze, 124.416 x 97.740 um, and die 544.320 x 273.780 um.
      - utilization, on the placed partition (51.4%) and on the routed one
        (53.2% at sign-off)
      - closed (layout)

@@ -2,7 +2,7 @@
 harlech-sgw integration notes
 =============================
 
-The block ``sgw`` is delivered as a hard block of about 546 x 274 um for one GPU
+The block ``sgw`` is delivered as a hard block of 544.320 x 273.780 um for one GPU
 cluster. It connects to the cluster's eight EUs on its north and south edges and
 to the sampler, the L1 data port, the register bus and the tester on its west
 edge. Port formats, protocols and the register map are in the interface

@@ -540,7 +540,7 @@ which is 15,770 of 47,582 flops (33%), the largest share on one edge.
 Floorplan
 =========
 
-The die is about 546 x 274 um. The partitions stand in two rows of four along the
+The die is 544.320 x 273.780 um. The partitions stand in two rows of four along the
 long edges, with their EU pins on the block's north and south edges. The south
 row is mirrored about the x axis (MX), so its EU edge faces south, and it is
 placed on the same tracks as the north row. The mirror keeps the west to east
@@ -554,7 +554,7 @@ between the rows and holds all top logic.
    * - Item
      - Plan
    * - partition outline
-     - 124.848 x 97.740 um, derived below
+     - 124.416 x 97.740 um, derived below
    * - channels between partitions
      - 10 um, at most 12 um
    * - north and south margins
@@ -572,26 +572,33 @@ between the rows and holds all top logic.
 
 The flow rounds the channels and margins up to 0.432 um across and to two rows
 (0.54 um) in height. The width then adds up as
-10.368 + 4 x 124.848 + 3 x 10.368 + 5.184 = 546.048 um, with 5.184 um at the east
+10.368 + 4 x 124.416 + 3 x 10.368 + 5.184 = 544.320 um, with 5.184 um at the east
 edge, and the height as 2 x 5.4 + 2 x 97.740 + 67.5 = 273.78 um.
 
 Partition outline
 -----------------
 
 The outline is sized for 53% utilization, counting standard cells and macros over
-the core area of the routed partition without fill or decap. The flow computes it
-from the synthesized netlist, with each flop counted at the area of its scan twin
-and a growth allowance of 12% for taps, clock buffers and repair cells:
+the core area of the routed partition without fill or decap, with each flop
+counted at the area of its scan twin and a growth allowance of 12% for taps,
+clock buffers and repair cells:
 
   A_core = (1.12 x A_cells + A_macros) / 0.53
 
-The first synthesis gives A_cells = 3,848.5 um2 and A_macros = 1,872.6 um2 (8
+The first synthesis gave A_cells = 3,848.5 um2 and A_macros = 1,872.6 um2 (8
 SRAMs of 8.36 x 28.0 um), so A_core = 11,666 um2. The core keeps the aspect of
 120 to 94, so that the die is about twice as wide as it is high. A margin of
 1.296 um is added at the sides and 1.08 um at the top and bottom, and the die is
-rounded up to 0.432 um across and to two rows in height. The flow prints a die of
-124.848 x 97.740 um and a core of 122.256 x 95.580 um, at 52.9% planned
-utilization.
+rounded up to 0.432 um across and to two rows in height.
+
+The outline was fixed at RTL freeze from the frozen netlist, and the flow takes
+it as a setting (``PARTITION_DIE_SIZE``): a die of 124.416 x 97.740 um
+(12,160.4 um2) and a core of 121.824 x 95.580 um. The frozen netlist plans
+52.8% of that core (A_cells = 3,821.9 um2), and the floorplan stops if a later
+netlist needs more than 54%. The top's outline follows from it and from the
+channels below, 544.320 x 273.780 um (149,024 um2), and is fixed in the same way
+(``TOP_DIE_SIZE``). The specification's limits on both outlines are 12,200 um2 and
+149,500 um2.
 
 Spine
 -----
