@@ -32,14 +32,21 @@ function-top:
 views-placed-partition:
 	$(MAKE) --no-print-directory views-partition VIEW_SOURCE=tree
 
-# every level to GDS, the whole sign-off of each, and the project's own checks
+# every level to GDS, the whole sign-off of each with its figures recorded in runs/signoff.csv, and the project's
+# own checks. Every step runs, and the target fails at the end if any step failed.
+SIGNOFF_JOBS ?= 10
+OWN_CHECKS := reset-sim scan-shift throughput-entries mbist-netlist idle-power cell-shares ir-scaled scan-clocks-top \
+  flat-clock flat-timing drc-sram-pins
+
 signoff:
-	$(MAKE) --no-print-directory final-partition
-	signoff run signoff/sgw_partition.toml --out build/signoff/sgw_partition
-	$(MAKE) --no-print-directory views-partition final-top
-	signoff run signoff/sgw.toml --out build/signoff/sgw
-	$(MAKE) --no-print-directory -k reset-sim scan-shift throughput-entries mbist-netlist idle-power cell-shares ir-scaled \
-	  scan-clocks-top flat-clock flat-timing drc-sram-pins
+	@status=0; \
+	  $(MAKE) --no-print-directory final-partition || status=1; \
+	  signoff run signoff/sgw_partition.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/sgw_partition || status=1; \
+	  $(MAKE) --no-print-directory views-partition final-top || status=1; \
+	  signoff run signoff/sgw.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/sgw || status=1; \
+	  $(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	  echo "make signoff: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
+	  exit $$status
 
 .PHONY: equiv-place-partition early-partition early-top function-partition function-top views-placed-partition signoff ci
 
