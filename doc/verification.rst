@@ -55,7 +55,12 @@ Runs
 ----
 
 A run is selected by ``test=NAME``. Each run ends with a pass or a failure
-message, and a run that hangs is ended by a watchdog and fails.
+message, and a run that hangs is ended by a watchdog and fails. Every reset
+that the testbench applies lasts at least 16 cycles of its domain's clock (the
+interface specification, section Integration rules), and a shorter one fails
+the run. The design's bench holds the first twelve runs below. The last four
+run as an extra bench of the top's sign-off configuration, built with the define
+``SGW_TB_GATE_PROBES``.
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +133,30 @@ message, and a run that hangs is ended by a watchdog and fails.
        random return latency (12 to 48 cycles) and credit delay, random
        response order and gaps on both streams, and random register accesses,
        over several seeds.
+   * - mbist_core_reset
+     - A ``START`` written during a core reset reads 1, runs once after the
+       release and passes. A ``START`` taken by the core domain is then reset
+       once while the engines run and once while they wait for messages to
+       complete. Each time the reset clears the done and fail bits, no run
+       follows in the next 60 register reads, and a new ``START`` runs to
+       completion and passes.
+   * - mbist_reg_reset
+     - A register reset while the engines run. ``START`` reads 0 in the first
+       access after it and ``SCRATCH`` reads 0, the run goes on to all done
+       and pass bits, and no second run follows. After a further register
+       reset, with traffic running, the results read back from the core
+       domain within four reads and stay set for 40 more.
+   * - reg_reset_access
+     - A write raised while the register domain is in reset gets no
+       ``reg_ack`` before the release, is acknowledged within 6 ``reg_clk``
+       cycles after it and is taken once. A write and a read are each made in
+       the first cycle after a release.
+   * - capture
+     - ``scan_mode`` high and ``scan_en`` low from power-up, with both domains
+       on the four aligned scan clocks at 200 MHz and messages without
+       responses, dropped response beats and register accesses. A check bound
+       into every clock gate cell fails if the gate holds back an edge of its
+       clock.
 
 Project scripts
 ===============
@@ -215,7 +244,12 @@ The sign-off run holds the testbench to these goals:
 * the testbench passing on the synthesized and the final netlist, from three
   random start states and from all ones.
 
-A mutant that survives leads to a better test, not to a waiver. Every check, in
+A mutant that survives leads to a better test, not to a waiver. A credit
+counter mutant that changes the credit check in the cycle after a charge of 2
+to 4 beats cannot be caught, because in that cycle the port's own schedule
+still has beats to send and keeps every request of that port from being a
+candidate. The charge and the schedule are loaded from the same grant size at
+the same edge and cleared by the same reset. Every check, in
 the testbench and in the scripts, is seen to fail once on a bad input before its
 pass is trusted, and a check that cannot run fails.
 
@@ -235,8 +269,10 @@ A stuck read data bit in one SRAM model is run as a bench of its own
 (``+test=mbist_fault`` with the define ``SGW_TB_SRAM_FAULT``, listed as an
 extra bench of both sign-off configurations), once for each of partition 0's
 SRAMs and once in partition 6, and must set that SRAM's fail bit and no other.
-These checks of the plan are not yet in a run: an MBIST start across a core
-reset (queued during the reset and run after it, or dropped when it was already
-raised), a register reset during an MBIST run, and ``reg_ack`` held low during a
-register reset. The EUs, the sampler and L1 are only as good as their models,
-and power-up without a reset is not simulated.
+The capture run checks no response data. With every gate forced open, a
+response port's head and skid registers load at each edge, so a beat that
+waits is overwritten, and only outbound traffic and single dropped beats are
+judged. The entry of a reset into its domain takes the two edges of the
+synchronizer, so a ``reg_ack`` in the first two ``reg_clk`` cycles after
+``reg_rst_n`` falls is not failed. The EUs, the sampler and L1 are only as good
+as their models, and power-up without a reset is not simulated.
