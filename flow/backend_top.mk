@@ -19,19 +19,19 @@ route-top: cts-top
 # ECO on the routed top, one session a step: scan clock legs matched, then hold repaired in capture and in shift,
 # then the functional mode's setup and hold, and a second round of the three in which the nets of the functional
 # paths with little setup slack take no hold buffer. Its database is the routed design of a flow variant of its own.
-# The router's extraction gives the long scan clock trunks and legs about 20% more capacitance than sign-off's, so
-# in sign-off the partitions' clock pins arrive 6 to 13 ps earlier against the top's registers than the ECO sees
-# (run r16), and partition to top paths lose that much hold in the test modes. Those sessions keep 15 ps of margin.
+# The router's extraction gives the long scan clock legs more capacitance than sign-off's, so in sign-off the
+# partitions' clock pins arrive 6 to 13 ps earlier against the top's registers than the ECO sees (run r16). In the
+# test modes the registers that take partition outputs get this much more hold uncertainty in the ECO (ps).
 ECO_LOGS := $(TOP_WORK)/logs/asap7/sgw/eco
-ECO_HOLD_MARGIN_func := 3
-ECO_HOLD_MARGIN_test := 15
+ECO_HOLD_MARGIN := 3
+ECO_PARTITION_HOLD_EXTRA := 15
 ECO_SESSION = ECO_MODE=$(1) ECO_ROUND=$(4) ECO_SDC=constraints/sgw_$(if $(filter legs,$(1)),capture,$(1)).sdc \
-  ECO_IN=$(2) ECO_OUT=$(3) ECO_HOLD_MARGIN=$(if $(filter func,$(1)),$(ECO_HOLD_MARGIN_func),$(ECO_HOLD_MARGIN_test)) \
+  ECO_IN=$(2) ECO_OUT=$(3) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PARTITION_HOLD_EXTRA=$(ECO_PARTITION_HOLD_EXTRA) \
   $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/sgw/eco.tcl RUN_LOG_NAME_STEM=eco_$(1)_$(4) > /dev/null
 
 build/sgw/eco.sha: FORCE
 	$(call stamp,$@,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc flow/sgw/eco.tcl $(TOP_CONSTRAINTS) \
-	  $(wildcard tools/hooks/eco_*.tcl) flow/sgw/config.mk,$(ECO_HOLD_MARGIN_func) $(ECO_HOLD_MARGIN_test))
+	  $(wildcard tools/hooks/eco_*.tcl) flow/sgw/config.mk,$(ECO_HOLD_MARGIN) $(ECO_PARTITION_HOLD_EXTRA))
 
 $(TOP_FINAL_RESULTS)/5_route.odb: build/sgw/eco.sha
 	rm -rf $(TOP_FINAL_RESULTS) $(ECO_LOGS) $(TOP_WORK)/reports/asap7/sgw/eco $(TOP_WORK)/objects/asap7/sgw/eco

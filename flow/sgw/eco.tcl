@@ -125,6 +125,29 @@ if {$mode ne "func"} {
   }
 }
 
+# Sign-off's extraction puts the partitions' clock pins 6 to 13 ps earlier against the top's registers than the
+# router's does (run r16), so in the test modes the top's registers that take a partition's output keep that much
+# more hold uncertainty here than the constraints' 10 ps. The port paths keep the constraints' figure, since their
+# padding must also fit the functional setup window.
+if {$mode ne "func" && $mode ne "legs"} {
+  set partition_outputs [get_pins -of_objects [get_cells u_partition*] -filter "direction == output"]
+  set takers {}
+  foreach path [find_timing_paths -through $partition_outputs -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {[llength $cell] && ![get_property $cell is_macro]} {
+      set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+      if {[llength $clock_pin]} {
+        lappend takers [get_full_name $clock_pin]
+      }
+    }
+  }
+  set takers [lsort -unique $takers]
+  set_clock_uncertainty -hold [expr {10 + $::env(ECO_PARTITION_HOLD_EXTRA)}] [get_pins $takers]
+  puts [format "eco: %d registers that take a partition output keep %s ps more hold" [llength $takers] \
+    $::env(ECO_PARTITION_HOLD_EXTRA)]
+}
+
 # clock pins of the edge-triggered registers below a clock multiplexer, through buffers and clock gates
 proc tree_sinks {mux} {
   set sinks {}
