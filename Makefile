@@ -264,8 +264,9 @@ check-floorplan-top-bad: place-top
 # equivalence, early sign-off, function checks and continuous integration
 include checks.mk
 
-# reset from X, scan shift through every chain, throughput at the ends of the ENTRIES range
+# reset from X, scan shift and capture through every chain, throughput at the ends of the ENTRIES range
 include scripts/checks_own.mk
+include scripts/scan_capture.mk
 include scripts/mbist_netlist.mk
 # idle power against full load, hold buffer and SLVT shares
 include scripts/power_area.mk

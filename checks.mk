@@ -35,7 +35,7 @@ views-placed-partition:
 # every level to GDS, the whole sign-off of each with its figures recorded in runs/signoff.csv, and the project's
 # own checks. Every step runs, and the target fails at the end if any step failed.
 SIGNOFF_JOBS ?= 10
-OWN_CHECKS := reset-sim scan-shift throughput-entries mbist-netlist idle-power cell-shares ir-scaled scan-clocks-top \
+OWN_CHECKS := reset-sim scan-shift scan-capture throughput-entries mbist-netlist idle-power cell-shares ir-scaled scan-clocks-top \
   flat-clock flat-timing drc-sram-pins
 
 signoff:

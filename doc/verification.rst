@@ -183,6 +183,11 @@ the figure reached.
      - shifts a pattern through every chain of the final netlist with the four
        staggered phases, with a capture cycle between two shifts, and checks
        each chain's length and content
+   * - scan capture simulation
+     - loads every chain of the final netlists with the staggered phases, gives
+       one capture pulse with the phases aligned and ``scan_en`` low, unloads,
+       and compares each of the 47,542 flops with its D input sampled just
+       before the capture edge
    * - four-state reset simulation
      - starts the final netlist from X with idle inputs, applies both resets
        for 16 cycles, and fails if any control output is unknown afterwards
@@ -223,14 +228,67 @@ top's GDS, against a small case with one via plate on an SRAM stripe and one
 off it),
 ``check-floorplan`` and ``check-floorplan-top`` (utilization, floorplan rules
 and the chain check on the placed layouts), ``scan-shift`` (on the placed
-netlists, without the capture cycle so far), ``reset-sim`` (on the RTL, not yet
-on the final netlist), ``throughput-entries``, ``mbist-netlist`` (the final
-netlists of both levels, all 64 SRAMs), ``idle-power`` (final netlists with
+netlists, without the capture cycle so far), ``scan-capture`` (below),
+``reset-sim`` (on the RTL, not yet on the final netlist),
+``throughput-entries``, ``mbist-netlist`` (the final netlists of both levels,
+all 64 SRAMs), ``idle-power`` (final netlists with
 their parasitics, each partition copy with its own activity), ``cell-shares``
 (hold buffer area and SLVT share from each level's DEF), ``ir-scaled`` (each
 level on its own grid, SRAMs at 1.5 mW) and ``scan-clocks-top`` (the capture
 arrivals of the four scan clocks at the partitions' clock pins, within 20 ps).
 The ``-bad`` twins use the inputs in ``tests/cases``.
+
+Scan capture simulation
+-----------------------
+
+``make scan-capture`` runs the final netlists of the top and the partition with
+the kit's cell models and the SRAM model. ``SCAN_CAPTURE_STAGE=placed`` runs the
+placed netlists instead, and ``SCAN_CAPTURE_TOP_NETLIST`` and
+``SCAN_CAPTURE_PARTITION_NETLIST`` name any other pair. ``scan_mode`` is high
+throughout, both resets are inactive, and every functional input is held at a
+value drawn from a fixed seed. The run has three parts:
+
+1. a load in shift mode as long as the longest chain, after which every flop is
+   known. The SRAM contents and read registers are then set to random values,
+   because the model starts unknown and has taken unknown writes, and four more
+   shift cycles follow.
+2. one capture pulse on all four scan clocks at once, with ``scan_en`` low. Each
+   flop's D is sampled 0.1 ns before the edge, and the rising edges on each
+   flop's clock net are counted from the fall of ``scan_en`` until 1 ns
+   before the first unload edge.
+3. an unload in shift mode as long as the longest chain.
+
+The chains are traced in the netlists, with the position of each flop and the
+inversions between it and ``scan_out``. ``SDFH`` cells have only ``QN``, so a
+flop holds the complement of its D. A flop fails when its clock net saw other
+than exactly one edge, when its D or unloaded bit is unknown, or when the
+unloaded bit does not match D. The run also fails when a flop of either netlist
+is on no chain or is not a scan flop. The pass line gives the number of flops
+compared.
+
+The clock trees have no delay in the simulation, so flops are given 10 ps from
+clock to output in a copy of the cell models, and no flop can take a value that
+another flop captured on the same edge. Setup and hold in capture are left to
+flat timing.
+
+``make scan-capture-bad`` edits copies of the same netlists with the cases
+below and passes only when the check fails on each with flops that saw no
+capture edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Edit
+   * - ``scan_capture_gate_tied``
+     - the test enable of the descriptor data clock gate tied low in the
+       partition, so in every partition whose gate enable is low the registers
+       behind it are not clocked
+   * - ``scan_capture_clock_held``
+     - the scan clock input of ``u_partition5``'s clock multiplexer passed
+       through an AND with ``scan_en``, so that the partition shifts but misses
+       the capture pulse
 
 Coverage and mutants
 ====================
@@ -260,8 +318,9 @@ Timing, clock skew, IR drop, power, DRC and LVS are checked only by analysis, in
 the sign-off run and the scripts above. Clock-domain crossings are checked by
 their structure, and metastability is not simulated. The SRAM model follows the
 kit's pins and the typical view, so neither the macro's real behaviour nor its
-slow-corner timing is verified. The scan shift simulation proves the chains but
-not the fault coverage of capture patterns, since no pattern set is generated.
+slow-corner timing is verified. The scan shift and capture simulations prove the
+chains and one capture of a pseudo-random pattern, but not the fault coverage
+of a pattern set, since none is generated.
 Throughput is measured only at the testbench's return latency of 32 cycles and
 credit delay of 4.
 

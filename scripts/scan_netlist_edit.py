@@ -79,6 +79,28 @@ def main():
                 following = flops[position]
                 texts["partition"] = set_pin(texts["partition"], following, "SI", removed.net("SI"))
                 print(f"partition: {removed.name} taken out of segment {segment}")
+
+            # tie NETLIST INSTANCE PIN VALUE: the pin leaves its net for a constant
+            elif words[0] == "tie":
+                netlist, instance, pin, value = words[1:]
+                instance = escaped(instance)
+                modules[netlist].instances[instance].net(pin)
+                texts[netlist] = set_pin(texts[netlist], instance, pin, value)
+                print(f"{netlist}: {instance} {pin} tied to {value}")
+
+            # gate NETLIST INSTANCE PIN NET: an AND2 cell with NET as its other input is put ahead of the pin
+            elif words[0] == "gate":
+                netlist, instance, pin, other = words[1:]
+                instance = escaped(instance)
+                net = modules[netlist].instances[instance].net(pin)
+                if other not in modules[netlist].inputs and other not in modules[netlist].driver:
+                    raise scan_chains.ChainError(f"no net {other}")
+                texts[netlist] = set_pin(texts[netlist], instance, pin, "gated_by_edit")
+                end = texts[netlist].index("endmodule", find_statement(texts[netlist], instance)[1])
+                cell = f" AND2x2_ASAP7_75t_R u_gate_by_edit (.A({net}), .B({other}), .Y(gated_by_edit));\n"
+                texts[netlist] = texts[netlist][:end] + " wire gated_by_edit;\n" + cell + texts[netlist][end:]
+                print(f"{netlist}: {instance} {pin} gated by {other}")
+
             else:
                 raise scan_chains.ChainError(f"unknown edit {words[0]}")
     except (scan_chains.ChainError, KeyError, ValueError, IndexError) as error:
