@@ -280,3 +280,5 @@ include scripts/drc_sram_pins.mk
 -include flow/backend_top.mk
 # flat timing and flat clock skew and insertion across the hierarchy
 include scripts/flat.mk
+# abstracts of both levels against their layouts and against flat timing
+include scripts/abstract.mk

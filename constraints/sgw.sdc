@@ -2,9 +2,14 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs -no_clocks]
 set_load 10 [get_ports -filter "direction == output" {smp_* l1_*}]
 set_load 5 [get_ports -filter "direction == output" {eu* reg_* scan_*}]
+
+# the timing views are written with timing_views set, because a driver on a clock port would go into every arc of the model
+if {![info exists timing_views]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [get_ports {core_clk reg_clk scan_clk*}]
+}
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -129,6 +129,9 @@ domain leaves reset.
 Delivered views
 ===============
 
+``make handoff`` gathers the views of both levels in ``build/handoff``, one
+folder for ``sgw`` and one for ``sgw_partition``.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
@@ -139,14 +142,15 @@ Delivered views
      - abstract of ``sgw`` for the cluster, and of ``sgw_partition`` as used in
        the top
    * - Liberty
-     - both levels, at SS (0.63 V, 100 C) for setup, FF for hold, and typical
-       for power
+     - timing model of each level at the slow, typical and fast corners, in the
+       functional mode
    * - netlist
      - Verilog of both levels, with the scan chains stitched
    * - SPEF
-     - both levels, at each corner
+     - both levels, one file for each corner
    * - SDC
-     - both levels, one file for each mode (func, shift, capture)
+     - both levels, one file for each mode (func, shift, capture), as signed
+       off
    * - GDS
      - both levels, the top merged with the partitions
    * - IR results
@@ -157,6 +161,148 @@ The SRAM macro has a typical timing view only and no layout in the kit. Timing
 through the SRAMs in the delivered Liberty is therefore an estimate, and the
 GDS holds the macro cells empty, so the macros' layout must be merged and
 checked by the cluster when it becomes available.
+
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 36
+
+   * - Corner
+     - Cell libraries
+     - Supply, temperature
+     - Files
+   * - slow
+     - ASAP7 SS
+     - 0.63 V, 100 C
+     - ``sgw_slow.lib``, ``sgw_slow.spef``
+   * - typical
+     - ASAP7 TT
+     - 0.70 V, 25 C
+     - ``sgw_typical.lib``, ``sgw_typical.spef``
+   * - fast
+     - ASAP7 FF
+     - 0.77 V, 0 C
+     - ``sgw_fast.lib``, ``sgw_fast.spef``
+
+The partition's files follow the same pattern (``sgw_partition_slow.lib`` and
+so on). ASAP7 has one set of extraction rules, so the three SPEF files of a
+level hold the same extraction of the routed layout, and the corners differ in
+the cell libraries only.
+
+Abstracts
+---------
+
+The LEF abstract of each level gives its outline, every pin on its own layer
+with the shapes of the layout, and an obstruction over the whole outline on
+each metal layer that the level uses (M1 to M6 for the partition, M1 to M9 for
+the top).
+
+The Liberty view of each level is a timing model of the routed layout with its
+extracted wires, written by the router one corner a session. The top's views
+read the partitions by their views at the same corner. The views are written
+from the functional SDC with ``timing_views`` set, which leaves the driving
+cells off the clock ports, so the clock tree arcs of the model start at the
+clock pin and the cluster's own clock driver adds to them. The setup and hold
+arcs carry the block's 5% on-chip variation. The clock to output and clock tree
+arcs do not, because the cluster derates those itself.
+
+``scan_mode`` and ``scan_en`` are held at 0 in the functional mode and have no
+arcs in the views. Shift and capture must be timed from the netlist and SPEF
+with their own SDC.
+
+A timing model cannot hold ``set_max_delay -ignore_clock_latency``. The paths
+bounded that way are timed as ordinary paths in the views: ``partition_id`` of
+the partition, and ``core_rst_n``, ``reg_rst_n`` and ``scan_out`` of the top.
+For these ports the cluster must use the bounds of the SDC, not the view, and
+the checks below leave them out.
+
+Each mode's SDC is one file, with the project's constraint files that it
+sources written in. The port budgets are set with ``at_mean_arrival`` from the
+sign-off tool's SDC helper, which the file still sources. Without it the
+budgets must count from the clock edge.
+
+Abstract checks
+---------------
+
+``make abstract-check`` compares the views with the layouts in three parts, and
+``make abstract-check-bad`` shows that each part fails on a bad view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Part
+     - Compared
+     - Bad view
+   * - ``abstract-timing``
+     - each Liberty view at each corner, in the functional mode, against the
+       level's own timing from its routed netlist and SPEF: worst setup and
+       hold slack through every port, with the SDC that the views are written
+       from
+     - the partition's slow view with the clock to output arcs of
+       ``eu_desc_ready`` 10% faster
+   * - ``abstract-lef``
+     - each LEF against its GDS: outline, pin names against the labels, pin
+       layers and shapes against the pin shapes, and every drawn metal inside
+       the obstructions and pins of its layer
+     - the partition's LEF with ``busy`` moved by 0.5 um and ``eu_sb_busy``
+       left out
+   * - ``abstract-flat``
+     - the top with the partitions by their views against flat timing, in the
+       functional mode at SS and FF: worst setup and hold slack per group of
+       partition pins and per group of top ports
+     - the partitions by their fast view at SS
+
+Both sides of each comparison count the port budgets from the clock edge, so
+the slacks are not those of sign-off and only their differences count. A view
+passes where each compared slack is at most 5 ps above the reference and at
+most 10 ps below it. The model interpolates in tables of slew and load, and
+one setup or hold table stands for every register behind a port, so a few ps
+either way are expected. 5 ps is half of the top's hold margin (10 ps), so the
+optimism that passes is covered by the margin the flow keeps. A pessimistic
+view costs margin but hides no miss, and may differ by twice as much.
+
+The differences below are from ``make abstract-check`` on the layouts of commit
+a42e5ad, as the view's slack less the reference's, where a positive figure
+means an optimistic view. Every part passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 27 27
+
+   * - Part
+     - Level and corners
+     - Largest setup difference
+     - Largest hold difference
+   * - ``abstract-timing``
+     - ``sgw_partition``, slow, typical, fast
+     - -3.6, -3.6, -3.4 ps
+     - -5.5, +3.8, +3.4 ps
+   * - ``abstract-timing``
+     - ``sgw``, slow, typical, fast
+     - -2.4, -2.4, -3.1 ps
+     - +3.0, +2.9, +2.9 ps
+   * - ``abstract-flat``
+     - ``sgw``, SS, FF
+     - -2.3, -1.5 ps
+     - -1.1, +1.0 ps
+
+``abstract-lef`` found both LEF abstracts equal to their GDS, with 1,288 pins
+on the partition and 6,537 on the top.
+
+SRAM layout merge
+=================
+
+Each partition's grid drops M4/M5 via plates (216 x 96 nm) onto the M4 supply
+stripes of its 8 SRAMs, 888 plates a partition and 14,208 in the block. In
+silicon each plate lies inside an SRAM's M4 pin. Until the SRAM layout is
+merged, a DRC run on the block's GDS sees each plate alone and flags it under
+M4.W.3 (minimum M4 width). The partition's own deck run draws its SRAMs' pins
+and is clean, and the same rule run on the block's GDS with the 64 SRAMs' pins
+drawn from their LEF finds no marker (``make drc-sram-pins``). Once the SRAM
+layout is merged, the block must be checked again by the cluster's deck run.
 
 Power and bumps
 ===============

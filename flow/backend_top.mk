@@ -61,26 +61,61 @@ final-top: eco-top
 	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_FINAL)/final.gds
 	cp build/sgw/synth/sgw.v build/sgw/synth/synth.v
 
+# views of the routed top for the cluster: LEF abstract and Liberty at each corner, every corner in a session of its
+# own, with the partitions by their views at that corner and the top's wires from its extraction
+TOP_VIEWS := build/sgw/views
+TOP_VIEW_FILES := $(TOP_VIEWS)/sgw.lef $(VIEW_CORNERS:%=$(TOP_VIEWS)/sgw_%.lib)
+TOP_VIEW_CMD = FLOW_HOME=$(FLOW_HOME) VIEW_SDC=$(TOP_SDC) VIEW_DB=$(TOP_FINAL_RESULTS)/6_final.odb \
+  $(ROUTER_CMD) flow/sgw/views.tcl
+
+build/sgw/views.sha: $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.spef $(PARTITION_VIEW_FILES) FORCE
+	$(call stamp,$@,$(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.spef $(PARTITION_VIEW_FILES) \
+	  flow/sgw/views.tcl $(TOP_CONSTRAINTS),$(VIEW_CORNERS))
+
+$(TOP_VIEWS)/sgw.lef: build/sgw/views.sha
+	@mkdir -p $(@D)
+	@echo "LEF abstract of sgw, log in $(@D)/lef.log"
+	@VIEW_LIBS='$(VIEW_LIBS_slow) $(PARTITION_VIEWS)/sgw_partition_slow.lib' VIEW_LEF=$@ $(TOP_VIEW_CMD) > $(@D)/lef.log 2>&1 \
+	  || { tail -20 $(@D)/lef.log; exit 1; }
+
+$(TOP_VIEWS)/sgw_%.lib: build/sgw/views.sha
+	@mkdir -p $(@D)
+	@echo "$* timing view of sgw, log in $(@D)/$*.log"
+	@VIEW_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef VIEW_CORNER=$* VIEW_LIB=$@ \
+	  VIEW_LIBS='$(VIEW_LIBS_$*) $(PARTITION_VIEWS)/sgw_partition_$*.lib' $(TOP_VIEW_CMD) > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; exit 1; }
+
+.PHONY: views-top
+views-top: $(TOP_VIEW_FILES)
+	@grep -H 'SIZE' $(TOP_VIEWS)/sgw.lef
+
 # hand-off views for cluster integration: GDS, LEF, Liberty, netlists, parasitics and constraints of both levels,
-# taken from the routed databases (run final-partition, views-partition and final-top first)
+# taken from the routed databases (run final-partition, views-partition and final-top first). ASAP7 has one set of
+# extraction rules, so each corner's SPEF is the same extraction under the corner's name.
 HANDOFF := build/handoff
+HANDOFF_MODES := func shift capture
 HANDOFF_FILES := $(BACKEND_FINAL)/final.gds $(PARTITION_VIEW_FILES) $(PARTITION_RESULTS)/6_final.v \
-  $(PARTITION_RESULTS)/6_final.spef $(TOP_FINAL)/final.gds $(TOP_FINAL_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.spef
+  $(PARTITION_RESULTS)/6_final.spef $(TOP_FINAL)/final.gds $(TOP_FINAL_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.spef \
+  $(HANDOFF_MODES:%=constraints/sgw_partition_%.sdc) $(HANDOFF_MODES:%=constraints/sgw_%.sdc)
+
+# each mode's constraints in one file, with the project's own files that it sources written in
+handoff_sdc = python3 scripts/sdc_inline.py constraints/$(1)_$(2).sdc > $(HANDOFF)/$(1)/$(1)_$(2).sdc
 
 .PHONY: handoff
-handoff:
+handoff: $(TOP_VIEW_FILES)
 	@for file in $(HANDOFF_FILES); do test -s $$file || { echo "handoff: FAIL, no $$file"; exit 1; }; done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/sgw_partition $(HANDOFF)/sgw
 	cp $(BACKEND_FINAL)/final.gds $(HANDOFF)/sgw_partition/sgw_partition.gds
 	cp $(PARTITION_VIEW_FILES) $(HANDOFF)/sgw_partition/
 	cp $(PARTITION_RESULTS)/6_final.v $(HANDOFF)/sgw_partition/sgw_partition.v
-	cp $(PARTITION_RESULTS)/6_final.spef $(HANDOFF)/sgw_partition/sgw_partition.spef
-	cp $(PARTITION_CONSTRAINTS) $(HANDOFF)/sgw_partition/
+	$(foreach corner,$(VIEW_CORNERS),cp $(PARTITION_RESULTS)/6_final.spef $(HANDOFF)/sgw_partition/sgw_partition_$(corner).spef;)
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,sgw_partition,$(mode));)
 	cp $(TOP_FINAL)/final.gds $(HANDOFF)/sgw/sgw.gds
+	cp $(TOP_VIEW_FILES) $(HANDOFF)/sgw/
 	cp $(TOP_FINAL_RESULTS)/6_final.v $(HANDOFF)/sgw/sgw.v
-	cp $(TOP_FINAL_RESULTS)/6_final.spef $(HANDOFF)/sgw/sgw.spef
-	cp $(TOP_CONSTRAINTS) $(HANDOFF)/sgw/
+	$(foreach corner,$(VIEW_CORNERS),cp $(TOP_FINAL_RESULTS)/6_final.spef $(HANDOFF)/sgw/sgw_$(corner).spef;)
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,sgw,$(mode));)
 	@if [ -s build/ir_scaled/ir_results.tsv ]; then cp build/ir_scaled/ir_results.tsv $(HANDOFF)/ir_results.tsv; \
 	  else echo "handoff: no IR results yet, run make ir-scaled"; fi
 	@ls $(HANDOFF)/sgw_partition $(HANDOFF)/sgw

@@ -8,10 +8,9 @@ set ::timing_views 1
 read_sdc $::env(VIEW_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
-# the top applies its own on-chip variation to the model's arcs, so only the register file's derate stays inside
-unset_timing_derate
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+# the derates stay set. The model writes its delay arcs without them, and the top derates those, but its setup and
+# hold arcs with them, since the top derates no check. With the derates unset the top read the partition inputs
+# up to 30 ps better than flat timing at SS.
 
 # wires of the routed partition from its extraction, those of a placed one estimated
 proc view_parasitics {} {
