@@ -130,7 +130,8 @@ Delivered views
 ===============
 
 ``make handoff`` gathers the views of both levels in ``build/handoff``, one
-folder for ``sgw`` and one for ``sgw_partition``.
+folder for ``sgw``, one for ``sgw_partition`` and one for the IR results
+(``ir``).
 
 .. list-table::
    :header-rows: 1
@@ -154,8 +155,9 @@ folder for ``sgw`` and one for ``sgw_partition``.
    * - GDS
      - both levels, the top merged with the partitions
    * - IR results
-     - static drop for the functional and the shift load at 1.25 times the
-       worse of the two
+     - static drop of the partition, the top and their sum for the functional
+       and the shift load, each at 1.25 times its power: the 10 worst nodes of
+       each load, rail and level, and a drop map of each level and rail
 
 The SRAM macro has a typical timing view only and no layout in the kit. Timing
 through the SRAMs in the delivered Liberty is therefore an estimate, and the

@@ -745,6 +745,32 @@ the functional workload's own power the shares are 0.75 / 1.25 = 0.6% and
 power is the worse load, the IR script of the project holds the scaled figure. Each
 SRAM counts as 1.5 mW, so all IR figures are estimates.
 
+IR results
+----------
+
+The IR results of the routed layouts are kept in the run records, in the folder
+``ir``, and go into the hand-off. ``make ir-results`` makes them from the
+analysis of each level at TT and SS, for the functional and the shift load, each
+at 1.25 times its own power. They are:
+
+* a table of the 10 worst nodes of each load, rail and level (partition, top
+  and their sum), with the instance, layer, position in um, and drop in mV and
+  in percent of the supply
+* a drop map of each level and rail (six pictures) at the load and corner of the
+  larger drop, with the worst node circled
+
+A node is the supply terminal of an instance that draws current. The top's
+analysis stands each partition in by its supply pins, and a partition node's sum
+is its own drop plus the worst drop at the top along the supply pins of its
+partition. The partition's grid can only average the voltages at its pins, so
+the sum is an upper bound for that node. The 3% limit is held to the worst
+figures of the two levels added, which may lie in different places and at
+different corners, so it reads at or above the worst sum node.
+
+Each file names the commit that made it and the layouts that it was made from,
+by the SHA-256 of their DEF. ``make handoff`` stops when these layouts are not
+the ones that it hands off.
+
 Entry lifetime
 --------------
 

@@ -90,8 +90,9 @@ views-top: $(TOP_VIEW_FILES)
 	@grep -H 'SIZE' $(TOP_VIEWS)/sgw.lef
 
 # hand-off views for cluster integration: GDS, LEF, Liberty, netlists, parasitics and constraints of both levels,
-# taken from the routed databases (run final-partition, views-partition and final-top first). ASAP7 has one set of
-# extraction rules, so each corner's SPEF is the same extraction under the corner's name.
+# taken from the routed databases (run final-partition, views-partition and final-top first), and the IR results
+# kept in runs/ir, which must be of the same layouts. ASAP7 has one set of extraction rules, so each corner's SPEF is
+# the same extraction under the corner's name.
 HANDOFF := build/handoff
 HANDOFF_MODES := func shift capture
 HANDOFF_FILES := $(BACKEND_FINAL)/final.gds $(PARTITION_VIEW_FILES) $(PARTITION_RESULTS)/6_final.v \
@@ -104,6 +105,7 @@ handoff_sdc = python3 scripts/sdc_inline.py constraints/$(1)_$(2).sdc > $(HANDOF
 .PHONY: handoff
 handoff: $(TOP_VIEW_FILES)
 	@for file in $(HANDOFF_FILES); do test -s $$file || { echo "handoff: FAIL, no $$file"; exit 1; }; done
+	@$(MAKE) --no-print-directory ir-results-current
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/sgw_partition $(HANDOFF)/sgw
 	cp $(BACKEND_FINAL)/final.gds $(HANDOFF)/sgw_partition/sgw_partition.gds
@@ -118,4 +120,6 @@ handoff: $(TOP_VIEW_FILES)
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,sgw,$(mode));)
 	@if [ -s build/ir_scaled/ir_results.tsv ]; then cp build/ir_scaled/ir_results.tsv $(HANDOFF)/ir_results.tsv; \
 	  else echo "handoff: no IR results yet, run make ir-scaled"; fi
-	@ls $(HANDOFF)/sgw_partition $(HANDOFF)/sgw
+	mkdir -p $(HANDOFF)/ir
+	cp $(IR_RUN_DIR)/ir_worst_nodes.rst $(IR_MAPS:%=$(IR_RUN_DIR)/%) $(HANDOFF)/ir/
+	@ls $(HANDOFF)/sgw_partition $(HANDOFF)/sgw $(HANDOFF)/ir

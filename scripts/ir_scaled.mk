@@ -1,4 +1,5 @@
-.PHONY: ir-scaled ir-scaled-bad ir-scaled-partition ir-scaled-top
+.PHONY: ir-scaled ir-scaled-bad ir-scaled-partition ir-scaled-top ir-results ir-results-current \
+  ir-results-current-bad
 
 # static drop at 1.25 times the worse of the functional and shift loads, each level on its own
 IR_DIR := build/ir_scaled
@@ -134,6 +135,44 @@ ir-scaled:
 	@$(call IR_REPORT,ir-scaled,$(IR_DIR)/ir_results.tsv) \
 	  --level partition=$(IR_PART)/results.tsv=$(IR_PARTITION_LIMIT) \
 	  --level top=$(IR_TOP)/results.tsv=$(IR_TOP_LIMIT) --total $(IR_TOTAL_LIMIT) | tee $(IR_DIR)/summary.txt
+
+# worst nodes and drop maps of each level and of their sum, kept in runs/ir
+IR_RUN_DIR := runs/ir
+IR_MAPS := $(foreach level,partition top sum,ir_$(level)_VDD.png ir_$(level)_VSS.png)
+
+ir-results:
+	@$(MAKE) --no-print-directory ir-scaled-partition
+	@$(MAKE) --no-print-directory ir-scaled-top
+	@rm -rf $(IR_DIR)/maps
+	@mkdir -p $(IR_DIR)/maps
+	@python3 scripts/ir_nodes.py --partition $(IR_PART) --partition-def $(IR_PART)/final.def \
+	  --top $(IR_TOP) --top-def $(IR_TOP)/final.def --block sgw_partition --scale $(IR_SCALE) \
+	  --limits $(IR_PARTITION_LIMIT),$(IR_TOP_LIMIT),$(IR_TOTAL_LIMIT) --target $@ \
+	  --table $(IR_DIR)/ir_worst_nodes.rst --maps $(IR_DIR)/maps/maps.json
+	@QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/ir_map.py -rd maps=$(IR_DIR)/maps/maps.json \
+	  -rd out=$(IR_DIR)/maps > $(IR_DIR)/maps/draw.log 2>&1 || { grep -v '^/' $(IR_DIR)/maps/draw.log | tail; exit 1; }
+	@for file in $(IR_MAPS); do test -s $(IR_DIR)/maps/$$file || { echo "$@: FAIL, no $$file"; exit 1; }; done
+	@mkdir -p $(IR_RUN_DIR)
+	@cp $(IR_DIR)/ir_worst_nodes.rst $(IR_MAPS:%=$(IR_DIR)/maps/%) $(IR_RUN_DIR)/
+	@echo "$@: worst nodes and drop maps in $(IR_RUN_DIR)"
+
+# The kept results name the layouts that they were made from, and the hand-off takes them only with those layouts.
+IR_STALE_CASE := tests/cases/ir_worst_nodes_stale.rst
+IR_CURRENT = python3 scripts/ir_current.py $(1) partition=$(IR_PARTITION_DEF) top=$(IR_TOP_DEF)
+
+ir-results-current:
+	@$(call IR_CURRENT,$(IR_RUN_DIR)/ir_worst_nodes.rst) || { echo "ir-results-current: FAIL, run make ir-results"; exit 1; }
+
+ir-results-current-bad:
+	@mkdir -p $(IR_DIR)
+	@status=0; $(call IR_CURRENT,$(IR_STALE_CASE)) > $(IR_DIR)/current_bad.log 2>&1 || status=$$?; \
+	  cat $(IR_DIR)/current_bad.log; \
+	  if [ $$status -eq 1 ] && grep -q 'is of partition layout ' $(IR_DIR)/current_bad.log \
+	    && grep -q 'is of top layout ' $(IR_DIR)/current_bad.log; then \
+	    echo "ir-results-current-bad: PASS, results of earlier layouts are refused"; \
+	  else \
+	    echo "ir-results-current-bad: FAIL, results of earlier layouts were taken"; exit 1; \
+	  fi
 
 # the partition's loads on a copy of its layout with the M6 supply straps over its north third cut away
 IR_BAD := $(IR_DIR)/straps_cut
