@@ -214,7 +214,7 @@ TOP_WORK := build/sgw
 TOP_RESULTS := $(TOP_WORK)/results/asap7/sgw/base
 # the routed top after the ECO stage, which sign-off and the own checks read
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/sgw/eco
-TOP_HOOKS := $(filter-out flow/sgw/picture.tcl flow/sgw/report_place.tcl flow/sgw/eco.tcl,$(wildcard flow/sgw/*.tcl flow/*.tcl))
+TOP_HOOKS := $(filter-out flow/sgw/picture.tcl flow/sgw/report_place.tcl flow/sgw/eco.tcl flow/sgw/extract.tcl flow/sgw/views.tcl,$(wildcard flow/sgw/*.tcl flow/*.tcl))
 TOP_FLOW = $(ORFS_CMD) DESIGN_CONFIG=$(CURDIR)/flow/sgw/config.mk \
   WORK_HOME=$(TOP_WORK) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' PARTITION_VIEWS=$(CURDIR)/$(PARTITION_VIEWS) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc

@@ -27,10 +27,11 @@ ECO_HOLD_MARGIN := 3
 ECO_PARTITION_HOLD_EXTRA := 15
 ECO_SESSION = ECO_MODE=$(1) ECO_ROUND=$(4) ECO_SDC=constraints/sgw_$(if $(filter legs,$(1)),capture,$(1)).sdc \
   ECO_IN=$(2) ECO_OUT=$(3) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PARTITION_HOLD_EXTRA=$(ECO_PARTITION_HOLD_EXTRA) \
+  EXTRACT_LEFS='$(CHECK_LEFS) $(CURDIR)/$(PARTITION_VIEWS)/sgw_partition.lef' \
   $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/sgw/eco.tcl RUN_LOG_NAME_STEM=eco_$(1)_$(4) > /dev/null
 
 build/sgw/eco.sha: FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc flow/sgw/eco.tcl $(TOP_CONSTRAINTS) \
+	$(call stamp,$@,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc flow/sgw/eco.tcl flow/sgw/extract.tcl $(TOP_CONSTRAINTS) \
 	  $(wildcard tools/hooks/eco_*.tcl) flow/sgw/config.mk,$(ECO_HOLD_MARGIN) $(ECO_PARTITION_HOLD_EXTRA))
 
 $(TOP_FINAL_RESULTS)/5_route.odb: build/sgw/eco.sha

@@ -21,6 +21,27 @@ proc read_extraction {name} {
 }
 read_extraction $stem
 
+# The router's extraction gives the long scan legs about 20% more capacitance than OpenROAD's, which sign-off runs,
+# and legs matched on it left the partitions' clock pins 7 to 13 ps early at sign-off (run r16). The legs are
+# therefore matched on OpenROAD's extraction of the same layout.
+proc open_extraction {name} {
+  set ::env(EXTRACT_DEF) $::env(RESULTS_DIR)/$name.def
+  set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/$name.spef
+  set cuts {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+      lappend cuts [$layer getName] [$layer getResistance]
+    }
+  }
+  set ::env(EXTRACT_CUTS) $cuts
+  write_def $::env(EXTRACT_DEF)
+  exec openroad -no_init -no_splash -threads 4 -exit $::env(HOOK_DIR)/sgw/extract.tcl \
+    > $::env(RESULTS_DIR)/$name.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(EXTRACT_SPEF)
+  }
+}
+
 # the edits took fillers out where cells went in, and an n-well without filler between it and a tap reaches none
 proc refill {} {
   filler_placement $::env(FILL_CELLS)
@@ -247,6 +268,7 @@ proc report_leg_offsets {offsets} {
 # budgets count from a reference register that the constraints pick from the clock tree as it stands when they are
 # read, so this session only matches the legs, and the repairs read the constraints again in sessions of their own.
 if {$mode eq "legs"} {
+  open_extraction ${stem}_open_0
   report_partition_clocks "eco, before leg matching"
   set step $::env(SCAN_LEG_STEP)
   source $::env(TOOL_HOOKS)/eco_edits_open.tcl
@@ -270,6 +292,7 @@ if {$mode eq "legs"} {
       break
     }
     source $::env(TOOL_HOOKS)/eco_edits_route.tcl
+    open_extraction ${stem}_open_$round
   }
   global_route -end_incremental
   report_leg_offsets [leg_offsets]
