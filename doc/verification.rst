@@ -215,6 +215,12 @@ the figure reached.
      - the kit deck's M4.W.3 on the top's GDS with the LEF pins of the 64
        SRAMs inside the partitions drawn in, where sign-off draws none; no
        marker
+   * - sign-off M4 markers on the SRAM stripes
+     - every M4.W.3 marker of the sign-off run's window reports and
+       violation list on the top, placed against the VDD and VSS stripes of
+       the 64 SRAMs' LEF pins in top coordinates. A marker that touches no
+       stripe fails, as does a report without the M4.W.3 category or a window
+       without a report
    * - MBIST on netlists
      - the mbist run on the final netlists of both levels
    * - throughput at 16 and 48
@@ -225,7 +231,9 @@ Each exists as a make target with a twin that runs it on a bad input and passes
 only when it fails: ``flat-timing`` and ``flat-clock`` (both levels' final
 netlists, each partition copy with its own parasitics), ``drc-sram-pins`` (the
 top's GDS, against a small case with one via plate on an SRAM stripe and one
-off it),
+off it), ``drc-signoff-markers`` (the top's sign-off DRC folder, set by
+``DRC_SIGNOFF_FOLDER``, against a window report and list on the same small case
+with one marker on the stripe and one off it),
 ``check-floorplan`` and ``check-floorplan-top`` (utilization, floorplan rules
 and the chain check on the placed layouts), ``scan-shift`` (on the placed
 netlists, without the capture cycle so far), ``scan-capture`` (below),

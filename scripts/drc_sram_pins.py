@@ -1,4 +1,6 @@
 import argparse
+import glob
+import math
 import os
 import re
 import shutil
@@ -12,6 +14,7 @@ import klayout.rdb as rdb
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 RULE = "M4.W.3"
 PLACES_SHOWN = 5
+SUPPLY_PINS = ("VDD", "VSS")
 
 
 class CheckFailure(Exception):
@@ -46,9 +49,9 @@ def read_pins(lef_path, macro):
                     words = words[2:]
                 points = [db.DPoint(float(x), float(y)) + shift for x, y in zip(words[0::2], words[1::2])]
                 if keyword == "RECT":
-                    pins.append((layer, db.DPolygon(db.DBox(points[0], points[1]))))
+                    pins.append((name, layer, db.DPolygon(db.DBox(points[0], points[1]))))
                 else:
-                    pins.append((layer, db.DPolygon(points)))
+                    pins.append((name, layer, db.DPolygon(points)))
     require(pins, f"no pin shapes in MACRO {macro} of {lef_path}")
     return pins
 
@@ -97,10 +100,11 @@ def sram_placements(layout, macro):
         if not members:
             continue
         for partition_trans in instance.cell_inst.each_cplx_trans():
-            partitions.append((instance.property(1) or instance.cell.name, instance.cell.bbox().transformed(partition_trans)))
+            partition_name = instance.property(1) or instance.cell.name
+            partitions.append((partition_name, instance.cell.bbox().transformed(partition_trans)))
             for member in members:
                 for sram_trans in member.cell_inst.each_cplx_trans():
-                    placements.append(partition_trans * sram_trans)
+                    placements.append((partition_trans * sram_trans, partition_name, member.property(1) or sram.name))
     return top, sram, placements, partitions
 
 
@@ -161,7 +165,7 @@ def check(arguments):
 
     pins = read_pins(arguments.lef, arguments.macro)
     layer_map = read_layer_map(arguments.tech)
-    for layer, _ in pins:
+    for _, layer, _ in pins:
         require(layer in layer_map, f"LEF layer {layer} not in the layer map of {arguments.tech}")
 
     deck = os.path.join(arguments.out, "m4w3.drc")
@@ -186,7 +190,7 @@ def check(arguments):
                 f"{len(placements)} {arguments.macro} placements under the partitions of {top.name}, {arguments.srams} expected")
 
         # pins go on the metal datatype, not the pin one: in silicon they are the SRAM's own M4, and the deck reads metal only
-        for layer, shape in pins:
+        for _, layer, shape in pins:
             sram.shapes(layout.layer(*layer_map[layer])).insert(shape)
         sram.ghost_cell = False
         with_pins = os.path.join(arguments.out, "with_pins.gds")
@@ -210,6 +214,152 @@ def check(arguments):
     return summary
 
 
+def number_order(path):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", os.path.basename(path))]
+
+
+def signoff_reports(paths):
+    windows = []
+    listings = []
+    for path in paths:
+        if not os.path.isdir(path):
+            require(os.path.isfile(path), f"no {path}")
+            (windows if path.endswith(".lyrdb") else listings).append(path)
+            continue
+        reports = glob.glob(os.path.join(path, "window*.lyrdb"))
+        require(reports, f"no window*.lyrdb in {path}")
+        layouts = sorted(glob.glob(os.path.join(path, "window*.gds")), key=number_order)
+        missing = [os.path.basename(layout_path) for layout_path in layouts if not os.path.isfile(layout_path[:-len(".gds")] + ".lyrdb")]
+        require(not missing, f"{len(missing)} of {len(layouts)} windows in {path} have no report ({missing[0] if missing else ''} first), the run is not finished")
+        listing = os.path.join(path, "violations.txt")
+        require(os.path.isfile(listing), f"no violations.txt in {path}, the run is not finished")
+        windows += reports
+        listings.append(listing)
+    require(windows, "no window report given")
+    return sorted(set(windows), key=number_order), sorted(set(listings))
+
+
+def value_box(value, report_path):
+    if value.is_edge():
+        return value.edge().bbox()
+    if value.is_edge_pair():
+        return value.edge_pair().bbox()
+    if value.is_box():
+        return value.box()
+    if value.is_polygon():
+        return value.polygon().bbox()
+    if value.is_path():
+        return value.path().bbox()
+    raise CheckFailure(f"a {RULE} marker in {report_path} has no shape: {value}")
+
+
+def read_window(report_path, rule, top_name):
+    report = rdb.ReportDatabase()
+    report.load(report_path)
+    require(report.top_cell_name == top_name, f"{report_path} is a report on {report.top_cell_name}, not on {top_name}")
+    categories = [category for category in report.each_category() if category.name() == rule]
+    require(len(categories) == 1, f"{len(categories)} {rule} categories in {report_path}, one expected")
+    category = categories[0]
+
+    boxes = []
+    for item in report.each_item_per_category(category.rdb_id()):
+        # a marker in a child cell would need that cell's placements, which the report does not give
+        cell = report.cell_by_id(item.cell_id()).name()
+        require(cell == top_name, f"a {rule} marker of {report_path} lies in {cell}, not in {top_name}")
+        box = db.DBox()
+        for value in item.each_value():
+            box += value_box(value, report_path)
+        require(not box.empty(), f"a {rule} item of {report_path} has no value")
+        boxes.append(box)
+    require(len(boxes) == category.num_items(), f"{category.num_items()} {rule} items but {len(boxes)} markers read in {report_path}")
+    return boxes
+
+
+def read_listing(listing_path, rule):
+    number = r"(-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?)"
+    boxes = []
+    with open(listing_path) as file:
+        for line_number, line in enumerate(file, 1):
+            if not line.strip():
+                continue
+            found = re.fullmatch(rf"(\S+) {number} {number} {number} {number}", line.strip())
+            require(found, f"line {line_number} of {listing_path} not understood: {line.strip()[:80]}")
+            if found[1] == rule:
+                boxes.append(db.DBox(*(float(found[index]) for index in range(2, 6))))
+    return boxes
+
+
+def tiles(box, size=5.0):
+    columns = range(math.floor(box.left / size), math.floor(box.right / size) + 1)
+    rows = range(math.floor(box.bottom / size), math.floor(box.top / size) + 1)
+    return [(column, row) for column in columns for row in rows]
+
+
+def box_key(box, dbu):
+    return tuple(round(value / dbu) for value in (box.left, box.bottom, box.right, box.top))
+
+
+def check_signoff(arguments):
+    for path in (arguments.gds, arguments.lef):
+        require(os.path.isfile(path), f"no {path}")
+    windows, listings = signoff_reports(arguments.signoff_markers)
+
+    pins = read_pins(arguments.lef, arguments.macro)
+    supply_pins = [(name, shape) for name, layer, shape in pins if name in SUPPLY_PINS and layer == "M4"]
+    for name in SUPPLY_PINS:
+        require(any(pin == name for pin, _ in supply_pins), f"no M4 shape of pin {name} in MACRO {arguments.macro}")
+
+    layout = db.Layout()
+    layout.read(arguments.gds)
+    top, _, placements, partitions = sram_placements(layout, arguments.macro)
+    require(len(placements) == arguments.srams,
+            f"{len(placements)} {arguments.macro} placements under the partitions of {top.name}, {arguments.srams} expected")
+
+    # stripes in top coordinates
+    grid = {}
+    for trans, partition_name, sram_name in placements:
+        for name, shape in supply_pins:
+            stripe = shape.to_itype(layout.dbu).transformed(trans).to_dtype(layout.dbu)
+            for tile in tiles(stripe.bbox()):
+                grid.setdefault(tile, []).append((stripe, stripe.bbox(), partition_name, sram_name, name))
+
+    def classify(boxes):
+        markers = {}
+        for box in boxes:
+            nearby = (stripe for tile in tiles(box) for stripe in grid.get(tile, ()))
+            stripe = next((stripe for stripe in nearby if stripe[1].touches(box) and stripe[0].touches(box)), None)
+            if stripe:
+                markers[box_key(box, layout.dbu)] = (False, box, *stripe[2:])
+            else:
+                inside = [name for name, bounds in partitions if bounds.to_dtype(layout.dbu).touches(box)]
+                markers[box_key(box, layout.dbu)] = (True, box, inside[0] if inside else top.name, "-", "-")
+        return markers
+
+    def counts(markers):
+        off = sum(1 for marker in markers.values() if marker[0])
+        return f"{len(markers) - off} on the stripes and {off} off", off
+
+    # a marker in the overlap of two windows is reported by both
+    window_markers = classify(box for report_path in windows for box in read_window(report_path, RULE, top.name))
+    listed_markers = classify(box for listing_path in listings for box in read_listing(listing_path, RULE))
+    if listings:
+        require(bool(window_markers) == bool(listed_markers),
+                f"{len(window_markers)} {RULE} markers in the windows but {len(listed_markers)} in {', '.join(listings)}")
+
+    window_counts, window_off = counts(window_markers)
+    summary = (f"{len(window_markers)} {RULE} markers in the windows ({len(windows)} reports read), {window_counts} "
+               f"(M4 supply stripes of {len(placements)} SRAMs placed)")
+    listed_counts, listed_off = counts(listed_markers)
+    if listings:
+        summary += f"; {len(listed_markers)} in {', '.join(listings)}, {listed_counts}"
+
+    shown = sorted({**listed_markers, **window_markers}.values(), key=lambda marker: (not marker[0], marker[1].left, marker[1].bottom))
+    for is_off, box, partition_name, sram_name, name in shown[:PLACES_SHOWN]:
+        summary += f"\n  {'off' if is_off else 'on'} ({box.left:.3f}, {box.bottom:.3f}) {partition_name} {sram_name} {name}"
+    require(not window_off and not listed_off, summary)
+    return summary
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", default="build/sgw/final/final.gds")
@@ -222,17 +372,20 @@ def main():
     parser.add_argument("--klayout", default="klayout")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--signoff-markers", nargs="+", metavar="PATH",
+                        help="the sign-off run's drc folder, or its window reports and violations.txt")
     arguments = parser.parse_args()
 
+    name, run = ("drc-signoff-markers", check_signoff) if arguments.signoff_markers else ("drc-sram-pins", check)
     try:
-        summary = check(arguments)
+        summary = run(arguments)
     except CheckFailure as failure:
-        print(f"drc-sram-pins: FAIL, {failure}")
+        print(f"{name}: FAIL, {failure}")
         return 1
     except Exception as error:
-        print(f"drc-sram-pins: FAIL, the check stopped: {type(error).__name__}: {error}")
+        print(f"{name}: FAIL, the check stopped: {type(error).__name__}: {error}")
         return 1
-    print(f"drc-sram-pins: PASS, {summary}")
+    print(f"{name}: PASS, {summary}")
     return 0
 
 
