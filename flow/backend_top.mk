@@ -25,7 +25,7 @@ route-top: cts-top
 ECO_LOGS := $(TOP_WORK)/logs/asap7/sgw/eco
 ECO_HOLD_MARGIN := 3
 ECO_PARTITION_HOLD_EXTRA := 15
-ECO_SESSION = ECO_MODE=$(1) ECO_ROUND=$(4) ECO_SDC=constraints/sgw_$(if $(filter legs,$(1)),capture,$(1)).sdc \
+ECO_SESSION = ECO_MODE=$(1) ECO_ROUND=$(4) ECO_SDC=constraints/sgw_$(if $(filter legs,$(1)),capture,$(if $(filter slew,$(1)),func,$(1))).sdc \
   ECO_IN=$(2) ECO_OUT=$(3) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PARTITION_HOLD_EXTRA=$(ECO_PARTITION_HOLD_EXTRA) \
   EXTRACT_LEFS='$(CHECK_LEFS) $(CURDIR)/$(PARTITION_VIEWS)/sgw_partition.lef' \
   $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/sgw/eco.tcl RUN_LOG_NAME_STEM=eco_$(1)_$(4) > /dev/null
@@ -44,9 +44,10 @@ $(TOP_FINAL_RESULTS)/5_route.odb: build/sgw/eco.sha
 	$(call ECO_SESSION,capture,$(TOP_FINAL_RESULTS)/eco_func_1.odb,$(TOP_FINAL_RESULTS)/eco_capture_2.odb,2)
 	$(call ECO_SESSION,shift,$(TOP_FINAL_RESULTS)/eco_capture_2.odb,$(TOP_FINAL_RESULTS)/eco_shift_2.odb,2)
 	$(call ECO_SESSION,func,$(TOP_FINAL_RESULTS)/eco_shift_2.odb,$(TOP_FINAL_RESULTS)/eco_func_2.odb,2)
-	@grep -h -E '^eco' $(foreach step,legs_1 capture_1 shift_1 func_1 capture_2 shift_2 func_2,$(ECO_LOGS)/eco_$(step).log)
+	$(call ECO_SESSION,slew,$(TOP_FINAL_RESULTS)/eco_func_2.odb,$(TOP_FINAL_RESULTS)/eco_slew_1.odb,1)
+	@grep -h -E '^eco' $(foreach step,legs_1 capture_1 shift_1 func_1 capture_2 shift_2 func_2 slew_1,$(ECO_LOGS)/eco_$(step).log)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_FINAL_RESULTS)/5_route.sdc
-	cp $(TOP_FINAL_RESULTS)/eco_func_2.odb $@
+	cp $(TOP_FINAL_RESULTS)/eco_slew_1.odb $@
 
 .PHONY: eco-top
 eco-top: route-top

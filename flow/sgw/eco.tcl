@@ -267,6 +267,58 @@ proc report_leg_offsets {offsets} {
 # pins and the top's registers, and the register clock's registers come level with the core clock's. The port
 # budgets count from a reference register that the constraints pick from the clock tree as it stands when they are
 # read, so this session only matches the legs, and the repairs read the constraints again in sessions of their own.
+# Sign-off limits the slew at every pin, on the scan enables too, which every mode holds constant, so no session
+# times their nets and the repairs leave them as the clock tree stage buffered them (a response port gate's SE
+# saw 437 ps against 320 at SS in run r18). This session lifts the case analysis and repairs slew and load on
+# the nets of those two ports' buffer trees alone, with every other net kept as it is.
+proc slew_violations {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  regexp -all {VIOLATED} $text
+}
+
+if {$mode eq "slew"} {
+  set control {}
+  set nets [lmap port {scan_mode scan_en} { [$block findBTerm $port] getNet }]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $control [$net getName]]} {
+      continue
+    }
+    dict set control [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {![dict exists $control [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  set before [slew_violations]
+  source $::env(TOOL_HOOKS)/eco_edits_open.tcl
+  repair_design
+  source $::env(TOOL_HOOKS)/eco_edits_route.tcl
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  global_route -end_incremental
+  puts [format "eco slew: %d nets of the scan enables, pins over the slew limit %d before and %d after" \
+    [dict size $control] $before [slew_violations]]
+  refill
+  write_db $::env(ECO_OUT)
+  exit
+}
+
 if {$mode eq "legs"} {
   open_extraction ${stem}_open_0
   report_partition_clocks "eco, before leg matching"
