@@ -26,10 +26,29 @@ r12   top       GDS, sign-off     +132    0     -93.9  67 edges 0     4,797     
 r13   partition sign-off, PASS     +70.0   0     +12.7  \-       0     4,296      r13_partition_frozen_rtl.rst
 r14   top       sign-off, stopped  0       0     -29.1  \-       \-    \-         r14_top_eco_and_grid.rst
 r15   top       sign-off, OPEN     0       0     -25.5  5 edges 0     4,700      r15_top_signoff.rst
+r16   partition sign-off, PASS     +47.2   0     +13.4  \-       0     4,392      r16_test_mode_hold.rst
+r16   top       slack checks       0       0     +0.8   \-       \-    4,637      r16_test_mode_hold.rst
+r17   partition sign-off, PASS     +47.2   0     +13.4  \-       0     4,392      r17_clean_signoff_stopped.rst
+r17   top       sign-off, stopped  0       0     \-     \-       \-    \-         r17_clean_signoff_stopped.rst
+r18   partition sign-off, PASS     +47.2   0     +13.4  \-       0     4,392      r18_clean_signoff.rst
+r18   top       sign-off, FAIL     0       0     +0.1   \-       \-    4,658      r18_clean_signoff.rst
+r19   top       slack, electrical  0       0     +0.4   \-       \-    \-         r19_scan_enable_slew.rst
 ===== ========= ================= ======= ===== ====== ======== ===== ========== ===============
 
 Hold is not judged before the clock tree, and DRC not before routing. From r14
 on the top's setup reads 0 because lockup latches borrow; every setup check is
-met. The
-placement area of r03b is the flow's design area, which includes taps, port
-buffers and the scan enable tree.
+met. The placement area of r03b is the flow's design area, which includes taps,
+port buffers and the scan enable tree, and the top's areas of r16 are the
+flow's.
+
+The top's worst setup slack past the borrowing lockup latches, from flat timing
+across the hierarchy (``make flat-timing``, sign-off's extraction of each
+level), in ps:
+
+===== ====================== ======= ======= ======= ======= ======= =======
+run   layout                 func SS func FF shift   shift   capture capture
+                                             SS      FF      SS      FF
+===== ====================== ======= ======= ======= ======= ======= =======
+r16   commit a42e5ad         +21.1   +223.3  +287.4  +713.8  +145.3  +1344.8
+r19   commit 81a1c8d         +37.9   +240.7  +312.7  +713.5  +9.0    +1261.7
+===== ====================== ======= ======= ======= ======= ======= =======

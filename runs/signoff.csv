@@ -18,22 +18,22 @@ sgw,setup_slack_ns,0
 sgw,synth_cells,16848
 sgw,timed_endpoints,60463
 sgw,wire_length_um,1.05447e+06
-sgw_partition,bench_cycles,5322
-sgw_partition,bench_idle_end_ns,5220
-sgw_partition,bench_idle_start_ns,4820
-sgw_partition,bench_outbound_load_independent_pct,95
+sgw_partition,bench_cycles,5442
+sgw_partition,bench_idle_end_ns,5338
+sgw_partition,bench_idle_start_ns,4938
+sgw_partition,bench_outbound_load_independent_pct,99
 sgw_partition,bench_outbound_load_pct,100
 sgw_partition,bench_response_latency_cycles,7
-sgw_partition,cell_area_um2,4296.46
+sgw_partition,cell_area_um2,4392.12
 sgw_partition,core_area_um2,11643.9
 sgw_partition,die_area_um2,12160.4
 sgw_partition,excepted_endpoints,18
 sgw_partition,exceptions,7
-sgw_partition,hold_slack_ns,0.012714
+sgw_partition,hold_slack_ns,0.013385
 sgw_partition,max_delays_ns,1
 sgw_partition,period_ns,1
-sgw_partition,power_mw,61.9484
-sgw_partition,setup_slack_ns,0.070037
+sgw_partition,power_mw,49.8486
+sgw_partition,setup_slack_ns,0.047198
 sgw_partition,synth_cells,24493
 sgw_partition,timed_endpoints,41699
-sgw_partition,wire_length_um,199206
+sgw_partition,wire_length_um,196432
