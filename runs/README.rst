@@ -31,7 +31,7 @@ r16   top       slack checks       0       0     +0.8   \-       \-    4,637    
 r17   partition sign-off, PASS     +47.2   0     +13.4  \-       0     4,392      r17_clean_signoff_stopped.rst
 r17   top       sign-off, stopped  0       0     \-     \-       \-    \-         r17_clean_signoff_stopped.rst
 r18   partition sign-off, PASS     +47.2   0     +13.4  \-       0     4,392      r18_clean_signoff.rst
-r18   top       sign-off, FAIL     0       0     +0.1   \-       \-    4,658      r18_clean_signoff.rst
+r18   top       sign-off, FAIL     0       0     +0.1   \-       545   4,658      r18_clean_signoff.rst
 r19   top       slack, electrical  0       0     +0.4   \-       \-    \-         r19_scan_enable_slew.rst
 ===== ========= ================= ======= ===== ====== ======== ===== ========== ===============
 

@@ -57,13 +57,32 @@ through the middle of its M6 pins (run r17 gives the lines), and the worst
 nodes are those partition nodes, 17.8 mV (2.55%) on VDD at ``u_partition1`` and
 18.2 mV (2.61%) on VSS at ``u_partition6``.
 
-The top's DRC runs its deck on 308 windows of the GDS. When this record was
-written, 221 of them had finished and the rest were running, so the drc check,
-the levels, goals and record items, and the verdict of the top's run are not
-given here, and the project's scripts, which ``make signoff`` runs after it,
-had not started. The mutants check found 29 of 30 mutants and 20 of 20 control
-mutants caught; the survivor is the credit counter case shown unreachable in
-the verification plan.
+The top's run ended after 109 minutes:
+
+::
+
+    OPEN  drc          3 of 4 items passed, 6541 s
+            fail rule/M4.W.3: 545 of 'M4 vertical width may not be an even integer multiple of its
+                 minimum width' at (423.98, 232.94) in sgw, (423.77, 232.94) in sgw, (423.77, 231.41) in
+                 sgw and 542 more; stock blocks have none
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL sgw (not signed off): 25 passed; failed: electrical; open: ir, drc
+
+``make drc-signoff-markers`` placed every one of the run's M4.W.3 markers
+against the 64 SRAMs' M4 supply stripes:
+
+::
+
+    drc-signoff-markers: PASS, 710 M4.W.3 markers in the windows (308 reports read), 710 on the
+        stripes and 0 off (M4 supply stripes of 64 SRAMs placed); 545 in .../drc/violations.txt,
+        545 on the stripes and 0 off
+      on (19.414, 205.248) u_partition0 u_send.g_payload[0].u_sram.u_macro VSS
+
+The mutants check found 29 of 30 mutants and 20 of 20 control mutants caught;
+the survivor is the credit counter case shown unreachable in the verification
+plan. The project's scripts, which ``make signoff`` runs after the top's
+sign-off, had not finished when this record was written.
 
 The project's scripts ran in the working tree on the layout of run r19
 (commit 81a1c8d), which differs from this one only by the slew session:
@@ -77,6 +96,7 @@ The project's scripts ran in the working tree on the layout of run r19
     scan-capture: PASS, 47542 flops compared against D before the edge (final netlists)
     drc-sram-pins: PASS, 0 M4.W.3 markers in the top with the 64 SRAMs' pins drawn (14208 without them)
     mbist-netlist: PASS, 840 core cycles from the START write to the read of all 8 done bits
+    idle-power: PASS, idle 8.75% of full load at SS, 7.73% at TT (at most 15% at SS)
     flat-clock: PASS, insertion 458.2 ps (at most 595), skew 56.3 ps (at most 100) over 47433 sinks
     flat-timing func fast: hold 8.1 ps, PASS
     flat-timing func slow: hold 29.2 ps, PASS
