@@ -40,7 +40,7 @@ OWN_CHECKS := reset-sim scan-shift scan-capture throughput-entries mbist-netlist
 
 signoff:
 	@status=0; \
-	  $(MAKE) --no-print-directory final-partition || status=1; \
+	  $(MAKE) --no-print-directory place-partition final-partition || status=1; \
 	  signoff run signoff/sgw_partition.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/sgw_partition || status=1; \
 	  $(MAKE) --no-print-directory views-partition final-top || status=1; \
 	  signoff run signoff/sgw.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/sgw || status=1; \

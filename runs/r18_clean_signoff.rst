@@ -81,8 +81,21 @@ against the 64 SRAMs' M4 supply stripes:
 
 The mutants check found 29 of 30 mutants and 20 of 20 control mutants caught;
 the survivor is the credit counter case shown unreachable in the verification
-plan. The project's scripts, which ``make signoff`` runs after the top's
-sign-off, had not finished when this record was written.
+plan.
+
+The project's scripts, which ``make signoff`` runs after the top's sign-off,
+were stopped part way, after these:
+
+::
+
+    reset-sim: PASS, 40 outputs known for 200 cycles
+    scan-shift: FAIL, no build/sgw_partition/place/sgw_partition.place.v, run make place-partition
+    scan-capture: PASS, 47542 flops compared against D before the edge (final netlists)
+    throughput-entries: PASS, outbound_load_pct 100% at ENTRIES = 16, 100% at ENTRIES = 48
+    mbist-netlist: PASS, 840 core cycles from the START write to the read of all 8 done bits
+
+The scan shift check reads the placed partition's netlist, which ``make
+signoff`` did not build, so the target now builds the placed partition first.
 
 The project's scripts ran in the working tree on the layout of run r19
 (commit 81a1c8d), which differs from this one only by the slew session:
