@@ -282,3 +282,5 @@ include scripts/drc_sram_pins.mk
 include scripts/flat.mk
 # abstracts of both levels against their layouts and against flat timing
 include scripts/abstract.mk
+# chain and pin order tables of the integration notes
+include scripts/integration_tables.mk

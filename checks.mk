@@ -36,7 +36,7 @@ views-placed-partition:
 # own checks. Every step runs, and the target fails at the end if any step failed.
 SIGNOFF_JOBS ?= 10
 OWN_CHECKS := reset-sim scan-shift scan-capture throughput-entries mbist-netlist idle-power cell-shares ir-scaled scan-clocks-top \
-  flat-clock flat-timing drc-sram-pins abstract-check
+  flat-clock flat-timing drc-sram-pins abstract-check integration-tables-check
 
 signoff:
 	@status=0; \

@@ -65,8 +65,8 @@ Scan
 
 The block has 32 scan chains of at most 1,500 flops each, 1,488 at
 ``ENTRIES`` = 32 (``CONFIG[7:0]``). The exact length of each chain is read from
-the stitched netlist. The lockup latches add no shift cycle, so a chain shifts in
-as many cycles as it has flops.
+the stitched netlist and given in section Chain and pin order. The lockup latches
+add no shift cycle, so a chain shifts in as many cycles as it has flops.
 
 Shift runs at 200 MHz with ``scan_mode`` = 1 and ``scan_en`` = 1, and the four
 phases staggered by 1.25 ns. Capture runs with ``scan_en`` = 0 and the four
@@ -341,3 +341,15 @@ Pin sides
 
 Within each EU group the pins run from west to east as descriptor, scoreboard,
 GRF read and GRF write.
+
+Chain and pin order
+===================
+
+The tables below give the order of every scan chain from ``scan_in`` to
+``scan_out`` and the order of the pins along each edge of both levels. They are
+written by ``make integration-tables`` from the routed netlists and DEF files of
+both levels. Neither the chains nor the pins change after placement.
+``make integration-tables-check``, which ``make signoff`` runs, writes them again
+from the build and fails on any difference.
+
+.. include:: integration_tables.rst

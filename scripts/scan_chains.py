@@ -86,7 +86,7 @@ def read_netlist(path):
             modules[name] = module
             continue
         if module is None:
-            continue
+            raise ChainError(f"{path}: unparsed text outside a module: {' '.join(statement.split())[:60]}")
 
         declaration = DECLARATION.match(statement)
         if declaration:
@@ -102,6 +102,9 @@ def read_netlist(path):
             continue
 
         tokens = TOKEN.findall(statement)
+        if len(tokens) < 4 or tokens[2] != ("=" if tokens[0] == "assign" else "(") \
+                or tokens[0] != "assign" and tokens[-1] != ")":
+            raise ChainError(f"{path}: unparsed statement in {module.name}: {' '.join(statement.split())[:60]}")
         if tokens[0] == "assign":
             target = clean(tokens[1])
             source, _ = parse_expression(tokens, 3)
@@ -145,7 +148,8 @@ def is_flop(master):
 
 
 # chains are followed backwards, since every net has one driver but may have many loads
-def trace(module, net, segments=None):
+def trace(module, net, segments=None, route=None):
+    steps = []
     flops = []
     inversions = 0
     latches = []
@@ -156,6 +160,8 @@ def trace(module, net, segments=None):
             flops.reverse()
             latches.reverse()
             parts.reverse()
+            if route is not None:
+                route.extend(reversed(steps))
             return net, flops, inversions, latches, parts
         if net in seen:
             raise ChainError(f"loop at net {net}")
@@ -174,6 +180,7 @@ def trace(module, net, segments=None):
             if pin != "QN":
                 raise ChainError(f"{instance.name} drives the chain from {pin}")
             flops.append(instance.name)
+            steps.append(("flop", instance))
             inversions += 1
             net = instance.net("SI")
         elif master.startswith(("BUF", "HB")):
@@ -183,11 +190,13 @@ def trace(module, net, segments=None):
             net = instance.net("A")
         elif master.startswith(("DLL", "DHL")):
             latches.append(instance.name)
+            steps.append(("latch", instance))
             net = instance.net("D")
         elif master == PARTITION and segments is not None and pin.startswith("scan_out["):
             segment = int(pin[len("scan_out["):-1])
             start, length, segment_inversions = segments[segment]
             parts.append((instance.name, segment, length))
+            steps.append(("segment", instance, segment, length))
             inversions += segment_inversions
             net = instance.net(start)
         else:
