@@ -25,14 +25,17 @@ route-top: cts-top
 ECO_LOGS := $(TOP_WORK)/logs/asap7/sgw/eco
 ECO_HOLD_MARGIN := 3
 ECO_PARTITION_HOLD_EXTRA := 15
+# Flat timing counts the test clock's port budgets from a reference about 12 ps earlier than the top's own (run r19),
+# so in the test modes the register, sampler and reset inputs get this much more hold in the ECO (ps).
+ECO_PORT_HOLD_EXTRA := 15
 ECO_SESSION = ECO_MODE=$(1) ECO_ROUND=$(4) ECO_SDC=constraints/sgw_$(if $(filter legs,$(1)),capture,$(if $(filter slew,$(1)),func,$(1))).sdc \
   ECO_IN=$(2) ECO_OUT=$(3) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PARTITION_HOLD_EXTRA=$(ECO_PARTITION_HOLD_EXTRA) \
-  EXTRACT_LEFS='$(CHECK_LEFS) $(CURDIR)/$(PARTITION_VIEWS)/sgw_partition.lef' \
+  ECO_PORT_HOLD_EXTRA=$(ECO_PORT_HOLD_EXTRA) EXTRACT_LEFS='$(CHECK_LEFS) $(CURDIR)/$(PARTITION_VIEWS)/sgw_partition.lef' \
   $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/sgw/eco.tcl RUN_LOG_NAME_STEM=eco_$(1)_$(4) > /dev/null
 
 build/sgw/eco.sha: FORCE
 	$(call stamp,$@,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc flow/sgw/eco.tcl flow/sgw/extract.tcl $(TOP_CONSTRAINTS) \
-	  $(wildcard tools/hooks/eco_*.tcl) flow/sgw/config.mk,$(ECO_HOLD_MARGIN) $(ECO_PARTITION_HOLD_EXTRA))
+	  $(wildcard tools/hooks/eco_*.tcl) flow/sgw/config.mk,$(ECO_HOLD_MARGIN) $(ECO_PARTITION_HOLD_EXTRA) $(ECO_PORT_HOLD_EXTRA))
 
 $(TOP_FINAL_RESULTS)/5_route.odb: build/sgw/eco.sha
 	rm -rf $(TOP_FINAL_RESULTS) $(ECO_LOGS) $(TOP_WORK)/reports/asap7/sgw/eco $(TOP_WORK)/objects/asap7/sgw/eco

@@ -1,4 +1,4 @@
-# capture: the four scan clocks at the partitions' clk pins, and at the top's own scan_clk0 registers
+# capture: the four scan clocks at the partitions' clk pins
 foreach library $::env(LIBS) {
   read_liberty $library
 }
