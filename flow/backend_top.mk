@@ -26,7 +26,7 @@ ECO_LOGS := $(TOP_WORK)/logs/asap7/sgw/eco
 ECO_HOLD_MARGIN := 3
 ECO_PARTITION_HOLD_EXTRA := 15
 # Flat timing counts the test clock's port budgets from a reference about 12 ps earlier than the top's own (run r19),
-# so in the test modes the register, sampler and reset inputs get this much more hold in the ECO (ps).
+# so in the test modes the register and reset inputs get this much more hold in the ECO (ps).
 ECO_PORT_HOLD_EXTRA := 15
 ECO_SESSION = ECO_MODE=$(1) ECO_ROUND=$(4) ECO_SDC=constraints/sgw_$(if $(filter legs,$(1)),capture,$(if $(filter slew,$(1)),func,$(1))).sdc \
   ECO_IN=$(2) ECO_OUT=$(3) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PARTITION_HOLD_EXTRA=$(ECO_PARTITION_HOLD_EXTRA) \

@@ -172,18 +172,19 @@ if {$mode ne "func" && $mode ne "legs"} {
 # The top's sign-off counts the port budgets of scan_clk0 from the top register nearest the mean arrival of the top's
 # own registers. Flat timing over the whole block counts them from the mean of every register on that clock, most of
 # them inside the two partitions on scan_clk0, and that reference arrives about 12 ps earlier at FF (run r19: hold
-# -11.8 ps at the register port and sampler port registers in flat timing, +0.4 ps at the top's sign-off). In the
-# test modes these inputs, and the resets in capture, therefore take their minimum delay this much under the budget
-# here, so that the repair pads them for the flat reference too. The L1 inputs are left out: their registers see
-# the functional clock about 60 ps before the mean, and their padding took more functional setup than they have
-# (-32.9 ps at SS in run r21's first trial).
+# -11.8 ps at the register port registers in flat timing, +0.4 ps at the top's sign-off). In the test modes the
+# register inputs, and the resets in capture, therefore take their minimum delay this much under the budget here,
+# so that the repair pads them for the flat reference too. Their functional paths keep over 600 ps of setup. The
+# response inputs are left out, since the requirements allow no shift hold fix that costs functional setup margin:
+# padded alike, the sampler's took the top's worst functional setup from 21.3 to 13.0 ps at SS, and the L1's missed
+# by 32.9 ps (run r21).
 if {$mode in {capture shift}} {
-  set port_inputs [get_ports -filter "direction == input" {reg_req reg_write reg_addr[*] reg_wdata[*] smp_rsp_*}]
+  set port_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
   if {$mode eq "capture"} {
     lappend port_inputs {*}[get_ports {core_rst_n reg_rst_n}]
   }
   set_input_delay {*}[at_mean_arrival scan_clk0] -min [expr {-$::env(ECO_PORT_HOLD_EXTRA)}] $port_inputs
-  puts [format "eco: %d register, sampler and reset inputs keep %s ps more hold" [llength $port_inputs] \
+  puts [format "eco: %d register and reset inputs keep %s ps more hold" [llength $port_inputs] \
     $::env(ECO_PORT_HOLD_EXTRA)]
 }
 
