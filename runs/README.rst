@@ -33,7 +33,11 @@ r17   top       sign-off, stopped  0       0     \-     \-       \-    \-       
 r18   partition sign-off, PASS     +47.2   0     +13.4  \-       0     4,392      r18_clean_signoff.rst
 r18   top       sign-off, FAIL     0       0     +0.1   \-       545   4,658      r18_clean_signoff.rst
 r19   top       slack, electrical  0       0     +0.4   \-       \-    \-         r19_scan_enable_slew.rst
-r20   partition release, PASS    +47.2   0     +13.4  \-       0     4,392      r20_partition_release.rst
+r20   partition release, PASS     +47.2   0     +13.4  \-       0     4,392      r20_partition_release.rst
+r21   top       ECO trials        0       0     +0.43  \-       \-    \-         r21_flat_port_hold.rst
+r22   partition sign-off, PASS     +47.2   0     +13.4  \-       0     4,392      r22_clean_signoff.rst
+r22   top       sign-off, OPEN     0       0     +0.46  \-       545   4,678      r22_clean_signoff.rst
+r22   partition release, PASS     +47.2   0     +13.4  \-       0     4,392      r22_clean_signoff.rst
 ===== ========= ================= ======= ===== ====== ======== ===== ========== ===============
 
 Hold is not judged before the clock tree, and DRC not before routing. From r14
