@@ -38,6 +38,7 @@ r21   top       ECO trials        0       0     +0.43  \-       \-    \-        
 r22   partition sign-off, PASS     +47.2   0     +13.4  \-       0     4,392      r22_clean_signoff.rst
 r22   top       sign-off, OPEN     0       0     +0.46  \-       545   4,678      r22_clean_signoff.rst
 r22   partition release, PASS     +47.2   0     +13.4  \-       0     4,392      r22_clean_signoff.rst
+r22   top       release, FAIL     0       0     +0.46  \-       545   4,678      r22_clean_signoff.rst
 ===== ========= ================= ======= ===== ====== ======== ===== ========== ===============
 
 Hold is not judged before the clock tree, and DRC not before routing. From r14
@@ -56,4 +57,5 @@ run   layout                 func SS func FF shift   shift   capture capture
 ===== ====================== ======= ======= ======= ======= ======= =======
 r16   commit a42e5ad         +21.1   +223.3  +287.4  +713.8  +145.3  +1344.8
 r19   commit 81a1c8d         +37.9   +240.7  +312.7  +713.5  +9.0    +1261.7
+r22   commit 7b4f05d         +38.0   +240.1  +311.9  +713.0  +11.9   +1262.3
 ===== ====================== ======= ======= ======= ======= ======= =======

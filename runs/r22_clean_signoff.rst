@@ -102,6 +102,17 @@ The project's scripts, which ``make signoff`` runs after the top's sign-off:
     flat-timing shift slow: setup 0.0 ps (latches borrow, next 311.9 ps) hold 24.9 ps, PASS
     flat-timing shift fast: setup 0.0 ps (latches borrow, next 713.0 ps) hold -10.0 ps
         (TNS -601.3 ps, 218 failing), FAIL
+    flat-timing capture slow: setup 0.0 ps (latches borrow, next 11.9 ps) hold 24.9 ps, PASS
+    flat-timing capture fast: setup 0.0 ps (latches borrow, next 1262.3 ps) hold -10.0 ps
+        (TNS -604.4 ps, 219 failing), FAIL
+    drc-sram-pins: PASS, 0 M4.W.3 markers in the top with the 64 SRAMs' pins drawn (14208 without them)
+    abstract-lef: PASS, sgw_partition sgw
+    abstract-timing: PASS, sgw_partition sgw at slow typical fast
+    abstract-flat func slow: partition_scan_output hold: view 132.0 ps, block 126.4 ps (+5.6)
+    abstract-flat func slow: FAIL, view within +5/-10 ps of the block, 1 faults
+    abstract-flat func fast: PASS, view within +5/-10 ps of the block, 0 faults
+    integration-tables-check: PASS, doc/integration_tables.rst matches the build
+    make signoff: FAIL
 
 The capture spread check fails by less than 0.05 ps, on the router's
 extraction of the final top. It read 19.9 ps on the layout of run r19. The ECO
@@ -109,7 +120,8 @@ stage matches the scan legs in whole buffers of about 16 ps at SS, and the new
 hold buffers at the register port changed the wiring near the scan legs of
 this run. Sign-off's own clock checks pass.
 
-Flat hold in shift at FF misses at the response port registers only:
+Flat hold in shift and capture at FF misses at the response port registers only
+(shift shown, capture alike):
 
 ::
 
@@ -120,10 +132,30 @@ Flat hold in shift at FF misses at the response port registers only:
 The register port's inputs, which missed by -11.8 ps in run r19, now pass, and
 the response ports are as run r21 describes.
 
+The abstract check's comparison with flat timing fails on one group: timed on
+the partition views, the top reads the hold of the partitions' scan outputs
+into the end latches 5.6 ps better at SS than flat timing (132.0 against
+126.4 ps), where +5 ps is allowed. Every other group at both corners is within
++2.2 and -9.3 ps. The check passed on the layout of commit a42e5ad (+1.0 ps),
+and the cause of the change was not traced in this run.
+
 ``make ir-results``, run after the scripts on this run's layouts, wrote the
 worst-node tables and drop maps of ``runs/ir``.
 
 The partition's release run (``signoff run signoff/sgw_partition.toml
 --release``) was made in the working tree at commit 7b4f05d, on a partition
 layout equal to this run's, with the locked limits beside it: SIGNOFF PASS, 29
-checks passed, lock included.
+checks passed, lock included. The top's release run, in the working tree on a
+layout equal to this run's (the routed DEF has the same checksum), ended as the
+release bars require for open items:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    FAIL  ir           0 of 2 items passed, 1961 s
+    FAIL  drc          3 of 4 items passed, 8914 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL sgw (not signed off): 28 passed; failed: ir, drc; not applicable: frozen,
+            antenna, rebuilt, faults
+
+Release 1.0 is therefore not marked.
