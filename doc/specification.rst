@@ -832,6 +832,45 @@ clock multiplexers and the reset bypass built from kept cells so that case
 analysis holds in every mode. A later change to the RTL needs a reason from a
 report, a review or a failing test.
 
+Implementation results
+======================
+
+The figures below come from run r22, a ``make signoff`` on a clean checkout of
+commit 7b4f05d (records in the run folder). The README lists every target
+against its result, and the open items with their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Partition
+     - Top
+   * - Sign-off verdict
+     - SIGNOFF PASS, release bars passed
+     - SIGNOFF OPEN (drop and DRC stand as tool items)
+   * - Worst setup at SS, functional mode
+     - +47.2 ps
+     - met (lockup latches borrow), +38.0 ps beyond them in flat timing
+   * - Worst hold, every mode and corner
+     - +13.4 ps
+     - +0.46 ps (capture at FF)
+   * - Flat hold in shift and capture at FF
+     - \-
+     - -10.0 ps at the response port registers (open)
+   * - Static drop at 1.25 times the worse load
+     - 0.32%
+     - 1.59% VDD, 1.87% VSS (sum 1.91% and 2.17%)
+   * - Cell area (standard cells)
+     - 4,392 um2, utilization 54.3%
+     - 4,678 um2
+   * - Power at the workload (sign-off, SRAMs at their own Liberty power)
+     - 49.8 mW
+     - 427.9 mW
+   * - Capture clock spread at the partitions' pins
+     - \-
+     - 20.0 ps against 20 ps (open)
+
 Known limits
 ============
 
