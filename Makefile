@@ -161,14 +161,21 @@ VIEW_CMD = FLOW_HOME=$(FLOW_HOME) VIEW_SDC=$(PARTITION_SDC) $(ROUTER_CMD) flow/s
 
 # views of the routed partition with its extracted wires (route), or of the placed one with a trial tree (tree)
 VIEW_SOURCE ?= route
-VIEW_INPUTS_route := $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.spef
+VIEW_INPUTS_route := $(PARTITION_RESULTS)/6_final.odb
 VIEW_INPUTS_tree := $(PARTITION_RESULTS)/3_place.odb
 VIEW_DB_route := $(PARTITION_RESULTS)/6_final.odb
 VIEW_DB_tree := $(PARTITION_RESULTS)/3_place.odb
 VIEW_LIB_DB_route := $(PARTITION_RESULTS)/6_final.odb
 VIEW_LIB_DB_tree := $(PARTITION_VIEWS)/sgw_partition_tree.odb
-VIEW_SPEF_route := $(PARTITION_RESULTS)/6_final.spef
+VIEW_SPEF_route := $(PARTITION_VIEWS)/sgw_partition.spef
 VIEW_SPEF_tree :=
+
+# The views are written from sign-off's extractor, not the router's. The router's reads the partition's clock tree
+# about 2% heavier, and a view written from it put the scan outputs 5 ps late at SS, which the top then read as
+# hold margin that flat timing does not have (run r22).
+VIEW_EXTRACTION = FLOW_HOME=$(FLOW_HOME) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_LEFS='$(2)' \
+  EXTRACT_DB=$(1) EXTRACT_OUT=$(3) $(ROUTER_CMD) flow/sgw/extraction.tcl
+VIEW_EXTRACTION_FILES := flow/sgw/extraction.tcl flow/sgw/extract.tcl
 
 # the routed databases come from final-partition, which is not run from here
 VIEW_PREREQUISITES_route := $(VIEW_INPUTS_route)
@@ -176,7 +183,15 @@ VIEW_PREREQUISITES_tree := place-partition
 
 build/sgw_partition/views.sha: $(VIEW_PREREQUISITES_$(VIEW_SOURCE)) FORCE
 	$(call require,$(VIEW_DB_$(VIEW_SOURCE)),VIEW_SOURCE must be route or tree)
-	$(call stamp,$@,$(VIEW_INPUTS_$(VIEW_SOURCE)) flow/sgw_partition/views.tcl $(PARTITION_CONSTRAINTS),$(VIEW_CORNERS) $(VIEW_SOURCE))
+	$(call stamp,$@,$(VIEW_INPUTS_$(VIEW_SOURCE)) flow/sgw_partition/views.tcl $(VIEW_EXTRACTION_FILES) \
+	  $(PARTITION_CONSTRAINTS),$(VIEW_CORNERS) $(VIEW_SOURCE))
+
+$(PARTITION_VIEWS)/sgw_partition.spef: build/sgw_partition/views.sha
+	@mkdir -p $(@D)
+	@echo "extraction of sgw_partition for its views, log in $(@D)/extraction.log"
+	@$(call VIEW_EXTRACTION,$(PARTITION_RESULTS)/6_final.odb,$(CHECK_LEFS),$@) > $(@D)/extraction.log 2>&1 \
+	  || { tail -20 $(@D)/extraction.log; exit 1; }
+	@test -s $@ || { tail -20 $(basename $@).log; echo "no extraction in $@"; exit 1; }
 
 $(PARTITION_VIEWS)/sgw_partition.lef: build/sgw_partition/views.sha
 	@mkdir -p $(@D)
@@ -190,7 +205,7 @@ $(PARTITION_VIEWS)/sgw_partition_tree.odb: build/sgw_partition/views.sha
 	@VIEW_DB=$(PARTITION_RESULTS)/3_place.odb VIEW_LIBS='$(VIEW_LIBS_slow)' VIEW_TREE=$@ $(VIEW_CMD) > $(@D)/tree.log 2>&1 \
 	  || { tail -20 $(@D)/tree.log; exit 1; }
 
-$(PARTITION_VIEWS)/sgw_partition_%.lib: $(if $(filter tree,$(VIEW_SOURCE)),$(PARTITION_VIEWS)/sgw_partition_tree.odb,build/sgw_partition/views.sha)
+$(PARTITION_VIEWS)/sgw_partition_%.lib: $(if $(filter tree,$(VIEW_SOURCE)),$(PARTITION_VIEWS)/sgw_partition_tree.odb,build/sgw_partition/views.sha $(VIEW_SPEF_route))
 	@mkdir -p $(@D)
 	@echo "$* timing view of sgw_partition from the $(VIEW_SOURCE) database, log in $(@D)/$*.log"
 	@VIEW_DB=$(VIEW_LIB_DB_$(VIEW_SOURCE)) VIEW_SPEF=$(VIEW_SPEF_$(VIEW_SOURCE)) VIEW_CORNER=$* \
@@ -214,7 +229,7 @@ TOP_WORK := build/sgw
 TOP_RESULTS := $(TOP_WORK)/results/asap7/sgw/base
 # the routed top after the ECO stage, which sign-off and the own checks read
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/sgw/eco
-TOP_HOOKS := $(filter-out flow/sgw/picture.tcl flow/sgw/report_place.tcl flow/sgw/eco.tcl flow/sgw/extract.tcl flow/sgw/views.tcl,$(wildcard flow/sgw/*.tcl flow/*.tcl))
+TOP_HOOKS := $(filter-out flow/sgw/picture.tcl flow/sgw/report_place.tcl flow/sgw/eco.tcl flow/sgw/extract.tcl flow/sgw/extraction.tcl flow/sgw/views.tcl,$(wildcard flow/sgw/*.tcl flow/*.tcl))
 TOP_FLOW = $(ORFS_CMD) DESIGN_CONFIG=$(CURDIR)/flow/sgw/config.mk \
   WORK_HOME=$(TOP_WORK) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' PARTITION_VIEWS=$(CURDIR)/$(PARTITION_VIEWS) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc

@@ -202,8 +202,13 @@ each metal layer that the level uses (M1 to M6 for the partition, M1 to M9 for
 the top).
 
 The Liberty view of each level is a timing model of the routed layout with its
-extracted wires, written by the router one corner a session. The top's views
-read the partitions by their views at the same corner. The views are written
+extracted wires, written by the router one corner a session. The wires are
+extracted by OpenROAD's extractor with the kit's rules, as sign-off extracts
+them, and the delivered SPEF files are that extraction. The router's own
+extraction reads the partition's clock tree about 2% heavier, and a view
+written from it read the partition's scan outputs 5 ps later at SS than flat
+timing does. The top's views read the partitions by their views at the same
+corner. The views are written
 from the functional SDC with ``timing_views`` set, which leaves the driving
 cells off the clock ports, so the clock tree arcs of the model start at the
 clock pin and the cluster's own clock driver adds to them. The setup and hold

@@ -34,7 +34,7 @@ ECO_SESSION = ECO_MODE=$(1) ECO_ROUND=$(4) ECO_SDC=constraints/sgw_$(if $(filter
   $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/sgw/eco.tcl RUN_LOG_NAME_STEM=eco_$(1)_$(4) > /dev/null
 
 build/sgw/eco.sha: FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc flow/sgw/eco.tcl flow/sgw/extract.tcl $(TOP_CONSTRAINTS) \
+	$(call stamp,$@,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc flow/sgw/eco.tcl $(VIEW_EXTRACTION_FILES) $(TOP_CONSTRAINTS) \
 	  $(wildcard tools/hooks/eco_*.tcl) flow/sgw/config.mk,$(ECO_HOLD_MARGIN) $(ECO_PARTITION_HOLD_EXTRA) $(ECO_PORT_HOLD_EXTRA))
 
 $(TOP_FINAL_RESULTS)/5_route.odb: build/sgw/eco.sha
@@ -67,15 +67,24 @@ final-top: eco-top
 	cp build/sgw/synth/sgw.v build/sgw/synth/synth.v
 
 # views of the routed top for the cluster: LEF abstract and Liberty at each corner, every corner in a session of its
-# own, with the partitions by their views at that corner and the top's wires from its extraction
+# own, with the partitions by their views at that corner and the top's wires from sign-off's extractor, as for the
+# partition
 TOP_VIEWS := build/sgw/views
 TOP_VIEW_FILES := $(TOP_VIEWS)/sgw.lef $(VIEW_CORNERS:%=$(TOP_VIEWS)/sgw_%.lib)
+TOP_VIEW_SPEF := $(TOP_VIEWS)/sgw.spef
 TOP_VIEW_CMD = FLOW_HOME=$(FLOW_HOME) VIEW_SDC=$(TOP_SDC) VIEW_DB=$(TOP_FINAL_RESULTS)/6_final.odb \
   $(ROUTER_CMD) flow/sgw/views.tcl
 
-build/sgw/views.sha: $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.spef $(PARTITION_VIEW_FILES) FORCE
-	$(call stamp,$@,$(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.spef $(PARTITION_VIEW_FILES) \
-	  flow/sgw/views.tcl $(TOP_CONSTRAINTS),$(VIEW_CORNERS))
+build/sgw/views.sha: $(TOP_FINAL_RESULTS)/6_final.odb $(PARTITION_VIEW_FILES) FORCE
+	$(call stamp,$@,$(TOP_FINAL_RESULTS)/6_final.odb $(PARTITION_VIEW_FILES) flow/sgw/views.tcl $(VIEW_EXTRACTION_FILES) \
+	  $(TOP_CONSTRAINTS),$(VIEW_CORNERS))
+
+$(TOP_VIEW_SPEF): build/sgw/views.sha
+	@mkdir -p $(@D)
+	@echo "extraction of sgw for its views, log in $(@D)/extraction.log"
+	@$(call VIEW_EXTRACTION,$(TOP_FINAL_RESULTS)/6_final.odb,$(CHECK_LEFS) $(CURDIR)/$(PARTITION_VIEWS)/sgw_partition.lef,$@) \
+	  > $(@D)/extraction.log 2>&1 || { tail -20 $(@D)/extraction.log; exit 1; }
+	@test -s $@ || { tail -20 $(basename $@).log; echo "no extraction in $@"; exit 1; }
 
 $(TOP_VIEWS)/sgw.lef: build/sgw/views.sha
 	@mkdir -p $(@D)
@@ -83,10 +92,10 @@ $(TOP_VIEWS)/sgw.lef: build/sgw/views.sha
 	@VIEW_LIBS='$(VIEW_LIBS_slow) $(PARTITION_VIEWS)/sgw_partition_slow.lib' VIEW_LEF=$@ $(TOP_VIEW_CMD) > $(@D)/lef.log 2>&1 \
 	  || { tail -20 $(@D)/lef.log; exit 1; }
 
-$(TOP_VIEWS)/sgw_%.lib: build/sgw/views.sha
+$(TOP_VIEWS)/sgw_%.lib: build/sgw/views.sha $(TOP_VIEW_SPEF)
 	@mkdir -p $(@D)
 	@echo "$* timing view of sgw, log in $(@D)/$*.log"
-	@VIEW_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef VIEW_CORNER=$* VIEW_LIB=$@ \
+	@VIEW_SPEF=$(TOP_VIEW_SPEF) VIEW_CORNER=$* VIEW_LIB=$@ \
 	  VIEW_LIBS='$(VIEW_LIBS_$*) $(PARTITION_VIEWS)/sgw_partition_$*.lib' $(TOP_VIEW_CMD) > $(@D)/$*.log 2>&1 \
 	  || { tail -20 $(@D)/$*.log; exit 1; }
 
@@ -96,12 +105,12 @@ views-top: $(TOP_VIEW_FILES)
 
 # hand-off views for cluster integration: GDS, LEF, Liberty, netlists, parasitics and constraints of both levels,
 # taken from the routed databases (run final-partition, views-partition and final-top first), and the IR results
-# kept in runs/ir, which must be of the same layouts. ASAP7 has one set of extraction rules, so each corner's SPEF is
-# the same extraction under the corner's name.
+# kept in runs/ir, which must be of the same layouts. Each level's parasitics are those that its views were written
+# from. ASAP7 has one set of extraction rules, so each corner's SPEF is the same extraction under the corner's name.
 HANDOFF := build/handoff
 HANDOFF_MODES := func shift capture
 HANDOFF_FILES := $(BACKEND_FINAL)/final.gds $(PARTITION_VIEW_FILES) $(PARTITION_RESULTS)/6_final.v \
-  $(PARTITION_RESULTS)/6_final.spef $(TOP_FINAL)/final.gds $(TOP_FINAL_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.spef \
+  $(VIEW_SPEF_route) $(TOP_FINAL)/final.gds $(TOP_FINAL_RESULTS)/6_final.v $(TOP_VIEW_SPEF) \
   $(HANDOFF_MODES:%=constraints/sgw_partition_%.sdc) $(HANDOFF_MODES:%=constraints/sgw_%.sdc)
 
 # each mode's constraints in one file, with the project's own files that it sources written in
@@ -116,12 +125,12 @@ handoff: $(TOP_VIEW_FILES)
 	cp $(BACKEND_FINAL)/final.gds $(HANDOFF)/sgw_partition/sgw_partition.gds
 	cp $(PARTITION_VIEW_FILES) $(HANDOFF)/sgw_partition/
 	cp $(PARTITION_RESULTS)/6_final.v $(HANDOFF)/sgw_partition/sgw_partition.v
-	$(foreach corner,$(VIEW_CORNERS),cp $(PARTITION_RESULTS)/6_final.spef $(HANDOFF)/sgw_partition/sgw_partition_$(corner).spef;)
+	$(foreach corner,$(VIEW_CORNERS),cp $(VIEW_SPEF_route) $(HANDOFF)/sgw_partition/sgw_partition_$(corner).spef;)
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,sgw_partition,$(mode));)
 	cp $(TOP_FINAL)/final.gds $(HANDOFF)/sgw/sgw.gds
 	cp $(TOP_VIEW_FILES) $(HANDOFF)/sgw/
 	cp $(TOP_FINAL_RESULTS)/6_final.v $(HANDOFF)/sgw/sgw.v
-	$(foreach corner,$(VIEW_CORNERS),cp $(TOP_FINAL_RESULTS)/6_final.spef $(HANDOFF)/sgw/sgw_$(corner).spef;)
+	$(foreach corner,$(VIEW_CORNERS),cp $(TOP_VIEW_SPEF) $(HANDOFF)/sgw/sgw_$(corner).spef;)
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,sgw,$(mode));)
 	@if [ -s build/ir_scaled/ir_results.tsv ]; then cp build/ir_scaled/ir_results.tsv $(HANDOFF)/ir_results.tsv; \
 	  else echo "handoff: no IR results yet, run make ir-scaled"; fi

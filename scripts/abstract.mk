@@ -14,13 +14,13 @@ ABSTRACT_TOLERANCE = --optimism $(ABSTRACT_OPTIMISM) --pessimism $(ABSTRACT_PESS
 ABSTRACT_EXEMPT_sgw_partition := partition_id[*]
 ABSTRACT_EXEMPT_sgw := core_rst_n reg_rst_n scan_out[*]
 
-# each level's routed netlist, parasitics, GDS and views
+# each level's routed netlist, the parasitics that its views were written from, its GDS and views
 ABSTRACT_NETLIST_sgw_partition := $(PARTITION_RESULTS)/6_final.v
-ABSTRACT_SPEF_sgw_partition := $(PARTITION_RESULTS)/6_final.spef
+ABSTRACT_SPEF_sgw_partition := $(VIEW_SPEF_route)
 ABSTRACT_GDS_sgw_partition := $(BACKEND_FINAL)/final.gds
 ABSTRACT_VIEWS_sgw_partition := $(PARTITION_VIEWS)
 ABSTRACT_NETLIST_sgw := $(TOP_FINAL_RESULTS)/6_final.v
-ABSTRACT_SPEF_sgw := $(TOP_FINAL_RESULTS)/6_final.spef
+ABSTRACT_SPEF_sgw := $(TOP_VIEW_SPEF)
 ABSTRACT_GDS_sgw := $(TOP_FINAL)/final.gds
 ABSTRACT_VIEWS_sgw := $(TOP_VIEWS)
 

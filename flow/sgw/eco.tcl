@@ -24,21 +24,11 @@ read_extraction $stem
 # The router's extraction gives the long scan legs about 20% more capacitance than OpenROAD's, which sign-off runs,
 # and legs matched on it left the partitions' clock pins 7 to 13 ps early at sign-off (run r16). The legs are
 # therefore matched on OpenROAD's extraction of the same layout.
+source $::env(HOOK_DIR)/sgw/extraction.tcl
 proc open_extraction {name} {
-  set ::env(EXTRACT_DEF) $::env(RESULTS_DIR)/$name.def
-  set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/$name.spef
-  set cuts {}
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "CUT"} {
-      lappend cuts [$layer getName] [$layer getResistance]
-    }
-  }
-  set ::env(EXTRACT_CUTS) $cuts
-  write_def $::env(EXTRACT_DEF)
-  exec openroad -no_init -no_splash -threads 4 -exit $::env(HOOK_DIR)/sgw/extract.tcl \
-    > $::env(RESULTS_DIR)/$name.log 2>@1
+  write_open_extraction $::env(RESULTS_DIR)/$name.def $::env(RESULTS_DIR)/$name.spef $::env(RESULTS_DIR)/$name.log
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(EXTRACT_SPEF)
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
   }
 }
 
