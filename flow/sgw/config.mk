@@ -70,6 +70,8 @@ export SCAN_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export SCAN_TRUNK_PITCH = 55
 # delay of one scan leg buffer driving the next beside it, at SS (ps)
 export SCAN_LEG_STEP = 16
+# the ECO stage matches the top's scan legs this much earlier than the partitions' (ps at SS)
+export SCAN_TOP_LEG_LEAD = 40
 # the top's scan_out ports get buffers of their own, as inputs do, enough for the output hold of a segment that
 # ends on the register clock's registers, which end their segments
 export SCAN_OUTPUT_BUFFER = BUFx2_ASAP7_75t_R

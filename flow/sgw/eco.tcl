@@ -265,11 +265,122 @@ proc add_leg_delay {mux count} {
   }
 }
 
-proc report_leg_offsets {offsets} {
-  set latest [tcl::mathfunc::max {*}[dict values $offsets]]
-  dict for {name offset} $offsets {
-    puts [format "eco: %s scan leg %.1f ps before the latest" $name [expr {$latest - $offset}]]
+# The partitions' legs are matched to the latest of them, and the top's two legs to a level this lead earlier. In
+# flat timing the test clock's port budgets count from the mean arrival over the top and the two partitions on
+# scan_clk0, and with the top level with the partitions the response port registers missed hold against it by 10 ps
+# at FF (run r22). A top that is earlier in the test modes than in func takes that back, and costs only hold
+# between the top's registers and the partitions' inputs, which had 34 ps or more at FF in capture.
+proc leg_targets {offsets} {
+  set lead $::env(SCAN_TOP_LEG_LEAD)
+  set partitions [dict values [dict filter $offsets key u_partition_clock_mux*]]
+  set top [dict values [dict filter $offsets key u_core_clock_mux* u_reg_clock_mux*]]
+  set level [expr {max([tcl::mathfunc::max {*}$partitions], [tcl::mathfunc::max {*}$top] + $lead)}]
+  dict map {name offset} $offsets {
+    expr {[string match u_partition_clock_mux* $name] ? $level : $level - $lead}
   }
+}
+
+proc report_leg_offsets {offsets} {
+  set targets [leg_targets $offsets]
+  dict for {name offset} $offsets {
+    puts [format "eco: %s scan leg %.1f ps before its target" $name [expr {[dict get $targets $name] - $offset}]]
+  }
+}
+
+# Whole buffers leave the partitions' pins up to a buffer's delay apart in capture. The last round moves single
+# buffers of the partitions' legs to the next threshold voltage, which changes no wire (RVT about 5 ps slower than
+# LVT at SS, SLVT about 3 ps faster), one at a time, for as long as that narrows the spread at the pins.
+proc capture_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "eco: no capture clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc capture_spread {} {
+  set arrivals [lmap name $::env(PARTITION_INSTANCES) { capture_arrival [get_pins $name/clk] }]
+  expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+}
+
+# the buffers that only this multiplexer's scan leg passes, from the multiplexer back to the junction of its trunk
+proc leg_buffers {mux} {
+  set buffers {}
+  set net [[[[ord::get_db_block] findInst $mux] findITerm B1] getNet]
+  while {[llength [$net getITerms]] == 2} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUFx12f_ASAP7_75t_(R|L|SL)$} [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend buffers [$driver getName]
+    set net [[$driver findITerm A] getNet]
+  }
+  return $buffers
+}
+
+proc swap_threshold {buffer direction} {
+  set flavors {R L SL}
+  set master [[[ord::get_db_block] findInst $buffer] getMaster]
+  regexp {^(.*_75t_)(R|L|SL)$} [$master getName] -> stem flavor
+  set index [expr {[lsearch $flavors $flavor] + ($direction eq "slower" ? -1 : 1)}]
+  if {$index < 0 || $index >= [llength $flavors]} {
+    return ""
+  }
+  unset_dont_touch $buffer
+  replace_cell $buffer [get_lib_cells */$stem[lindex $flavors $index]]
+  set_dont_touch $buffer
+  return [$master getName]
+}
+
+proc restore_threshold {buffer master} {
+  unset_dont_touch $buffer
+  replace_cell $buffer [get_lib_cells */$master]
+  set_dont_touch $buffer
+}
+
+proc trim_capture_spread {} {
+  set muxes {}
+  foreach name $::env(PARTITION_INSTANCES) {
+    regexp {(\d+)$} $name -> index
+    dict set muxes $name u_partition_clock_mux$index.u_mux
+  }
+  set swaps 0
+  while {$swaps < 32} {
+    set spread [capture_spread]
+    set arrivals {}
+    foreach name $::env(PARTITION_INSTANCES) {
+      lappend arrivals [list $name [capture_arrival [get_pins $name/clk]]]
+    }
+    set arrivals [lsort -real -index 1 $arrivals]
+    set best {}
+    foreach {name direction} [list [lindex $arrivals 0 0] slower [lindex $arrivals end 0] faster] {
+      foreach buffer [leg_buffers [dict get $muxes $name]] {
+        set master [swap_threshold $buffer $direction]
+        if {$master eq ""} {
+          continue
+        }
+        set trial [capture_spread]
+        restore_threshold $buffer $master
+        if {$trial < $spread - 0.2 && ($best eq "" || $trial < [lindex $best 2])} {
+          set best [list $buffer $direction $trial]
+        }
+        break
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best buffer direction trial
+    swap_threshold $buffer $direction
+    incr swaps
+    puts [format "eco: %s %s, capture spread %.1f to %.1f ps" $buffer $direction $spread $trial]
+  }
+  puts [format "eco: %d threshold swaps on the partitions' scan legs, capture spread %.1f ps" $swaps [capture_spread]]
 }
 
 # Each scan leg is delayed to the latest, so that the test modes see the functional skews between the partitions'
@@ -336,13 +447,13 @@ if {$mode eq "legs"} {
   for {set round 1} {$round <= 2} {incr round} {
     set offsets [leg_offsets]
     report_leg_offsets $offsets
-    set latest [tcl::mathfunc::max {*}[dict values $offsets]]
+    set targets [leg_targets $offsets]
     set added 0
     # the first round rounds to the nearest buffer, the second only adds where a whole buffer is still missing, since
     # a buffer more where less is missing widens the spread again
     set bias [expr {$round == 1 ? 0.5 : 0.0}]
     dict for {name offset} $offsets {
-      set count [expr {int(floor(($latest - $offset) / $step + $bias))}]
+      set count [expr {int(floor(([dict get $targets $name] - $offset) / $step + $bias))}]
       if {$count > 0} {
         add_leg_delay $name $count
         incr added $count
@@ -356,6 +467,8 @@ if {$mode eq "legs"} {
     open_extraction ${stem}_open_$round
   }
   global_route -end_incremental
+  report_leg_offsets [leg_offsets]
+  trim_capture_spread
   report_leg_offsets [leg_offsets]
   report_partition_clocks "eco, after leg matching"
   refill
