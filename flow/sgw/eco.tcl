@@ -513,17 +513,48 @@ if {$mode ne "func"} {
   }
 }
 
-# functional setup wins over test-mode hold: the hold buffers on paths that miss setup at 1 GHz are removed, and the
-# functional repair below pads their hold again where it has the room
+# the hold buffers that the layout had before the test-mode repairs
+set flow_hold_buffers $::env(RESULTS_DIR)/eco_flow_hold_buffers.txt
+if {$mode eq "capture" && $eco_round == 1} {
+  set file [open $flow_hold_buffers w]
+  foreach inst [$block getInsts] {
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+      puts $file [$inst getName]
+    }
+  }
+  close $file
+}
+
+# Functional setup wins over test-mode hold. The hold buffers on paths that miss setup at 1 GHz are removed, and so
+# are those that the first test-mode repairs put on paths left under 30 ps of setup: with the top's scan legs early,
+# they took 23.6 ps of setup at SS from eu0_grf_wr_ready (run r23). The functional repair below pads their hold
+# again where it has the room, and the second test-mode round leaves those paths alone.
 set conflict_ends {}
 if {$mode eq "func"} {
+  set before {}
+  if {$eco_round == 1} {
+    set file [open $flow_hold_buffers]
+    foreach name [split [string trim [read $file]] "\n"] {
+      dict set before $name 1
+    }
+    close $file
+  }
   set taken {}
   foreach path [find_timing_paths -path_delay max -sort_by_slack -corner slow -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max -0.5] {
-    lappend conflict_ends [get_property $path endpoint]
+    -endpoint_path_count 1 -slack_max 30] {
+    set missed [expr {[get_property $path slack] < -0.5}]
     with_output_to_variable text {report_checks -path_delay max -corner slow -to [get_property $path endpoint]}
+    set names {}
     foreach {match name} [regexp -all -inline {\m(hold\d+)/[A-Z]+\M} $text] {
-      dict set taken $name 1
+      if {$missed || ($eco_round == 1 && ![dict exists $before $name])} {
+        lappend names $name
+      }
+    }
+    if {[llength $names]} {
+      lappend conflict_ends [get_property $path endpoint]
+      foreach name $names {
+        dict set taken $name 1
+      }
     }
   }
   if {[dict size $taken]} {
@@ -533,7 +564,8 @@ if {$mode eq "func"} {
     global_route -end_incremental
     read_extraction ${stem}_0
   }
-  puts [format "eco func: %d hold buffers on paths that miss setup taken out" [dict size $taken]]
+  puts [format "eco func: %d hold buffers on paths that miss setup or that the test modes put under 30 ps taken out" \
+    [dict size $taken]]
 }
 
 # nets on the paths that keep under 30 ps of setup at SS, and on those whose hold buffers were taken out, for the
