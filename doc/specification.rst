@@ -377,9 +377,17 @@ to the clock multiplexers, so that in capture they arrive within 20 ps of each
 other and capture hold is fixed without touching functional paths. After
 routing, an ECO stage measures each multiplexer's scan input against its core
 clock input on the extracted wires and puts delay buffers ahead of the early
-ones, so that the test modes keep the functional skews between the partitions
-and the top, and the register-domain registers come level with the core-domain
-ones. The same stage then repairs hold in capture and shift.
+ones, so that the test modes keep the functional skews between the partitions,
+and the register-domain registers come level with the core-domain ones. The
+top's two legs are matched 40 ps (SS) earlier than the partitions' legs. Flat
+timing counts the test-mode port budgets of ``scan_clk0`` from the mean over
+the top's registers and those of the two partitions on that clock, and with the
+top level with the partitions the response port registers missed hold against
+that reference at FF. The stage then moves single buffers of the partitions'
+legs between RVT, LVT and SLVT, which changes no wire, while that narrows the
+spread of the capture clock at the partitions' pins. Last, it repairs hold in
+capture and shift, and takes back any test-mode hold buffer that leaves a
+functional path under 30 ps of setup.
 
 Clock multiplexers
 ------------------
