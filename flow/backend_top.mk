@@ -17,8 +17,11 @@ route-top: cts-top
 	@grep -h -E 'Number of violations|DRT-0199' $(TOP_LOGS)/5_2_route.log | tail -1
 
 # ECO on the routed top, one session a step: scan clock legs matched, then hold repaired in capture and in shift,
-# then the functional mode's setup and hold, and a second round of the three in which the nets of the functional
-# paths with little setup slack take no hold buffer. Its database is the routed design of a flow variant of its own.
+# then the functional mode's setup and hold, the scan enables' slew, and a second round of the three in which the
+# nets of the functional paths with little setup slack take no hold buffer. The slew repair speeds up scan enable
+# branches, and last in the stage it left scan_en to u_reg_file.scratch[0] 1.9 ps under hold in capture at FF at
+# sign-off (working tree after run r24), so the second round's test-mode repairs come after it. Its database is
+# the routed design of a flow variant of its own.
 # The router's extraction gives the long scan clock legs more capacitance than sign-off's, so in sign-off the
 # partitions' clock pins arrive 6 to 13 ps earlier against the top's registers than the ECO sees (run r16). In the
 # test modes the registers that take partition outputs get this much more hold uncertainty in the ECO (ps).
@@ -35,7 +38,7 @@ ECO_SESSION = ECO_MODE=$(1) ECO_ROUND=$(4) ECO_SDC=constraints/sgw_$(if $(filter
 
 build/sgw/eco.sha: FORCE
 	$(call stamp,$@,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc flow/sgw/eco.tcl $(VIEW_EXTRACTION_FILES) $(TOP_CONSTRAINTS) \
-	  $(wildcard tools/hooks/eco_*.tcl) flow/sgw/config.mk,$(ECO_HOLD_MARGIN) $(ECO_PARTITION_HOLD_EXTRA) $(ECO_PORT_HOLD_EXTRA))
+	  $(wildcard tools/hooks/eco_*.tcl) flow/sgw/config.mk flow/backend_top.mk,$(ECO_HOLD_MARGIN) $(ECO_PARTITION_HOLD_EXTRA) $(ECO_PORT_HOLD_EXTRA))
 
 $(TOP_FINAL_RESULTS)/5_route.odb: build/sgw/eco.sha
 	rm -rf $(TOP_FINAL_RESULTS) $(ECO_LOGS) $(TOP_WORK)/reports/asap7/sgw/eco $(TOP_WORK)/objects/asap7/sgw/eco
@@ -44,13 +47,13 @@ $(TOP_FINAL_RESULTS)/5_route.odb: build/sgw/eco.sha
 	$(call ECO_SESSION,capture,$(TOP_FINAL_RESULTS)/eco_legs.odb,$(TOP_FINAL_RESULTS)/eco_capture_1.odb,1)
 	$(call ECO_SESSION,shift,$(TOP_FINAL_RESULTS)/eco_capture_1.odb,$(TOP_FINAL_RESULTS)/eco_shift_1.odb,1)
 	$(call ECO_SESSION,func,$(TOP_FINAL_RESULTS)/eco_shift_1.odb,$(TOP_FINAL_RESULTS)/eco_func_1.odb,1)
-	$(call ECO_SESSION,capture,$(TOP_FINAL_RESULTS)/eco_func_1.odb,$(TOP_FINAL_RESULTS)/eco_capture_2.odb,2)
+	$(call ECO_SESSION,slew,$(TOP_FINAL_RESULTS)/eco_func_1.odb,$(TOP_FINAL_RESULTS)/eco_slew_1.odb,1)
+	$(call ECO_SESSION,capture,$(TOP_FINAL_RESULTS)/eco_slew_1.odb,$(TOP_FINAL_RESULTS)/eco_capture_2.odb,2)
 	$(call ECO_SESSION,shift,$(TOP_FINAL_RESULTS)/eco_capture_2.odb,$(TOP_FINAL_RESULTS)/eco_shift_2.odb,2)
 	$(call ECO_SESSION,func,$(TOP_FINAL_RESULTS)/eco_shift_2.odb,$(TOP_FINAL_RESULTS)/eco_func_2.odb,2)
-	$(call ECO_SESSION,slew,$(TOP_FINAL_RESULTS)/eco_func_2.odb,$(TOP_FINAL_RESULTS)/eco_slew_1.odb,1)
-	@grep -h -E '^eco' $(foreach step,legs_1 capture_1 shift_1 func_1 capture_2 shift_2 func_2 slew_1,$(ECO_LOGS)/eco_$(step).log)
+	@grep -h -E '^eco' $(foreach step,legs_1 capture_1 shift_1 func_1 slew_1 capture_2 shift_2 func_2,$(ECO_LOGS)/eco_$(step).log)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_FINAL_RESULTS)/5_route.sdc
-	cp $(TOP_FINAL_RESULTS)/eco_slew_1.odb $@
+	cp $(TOP_FINAL_RESULTS)/eco_func_2.odb $@
 
 .PHONY: eco-top
 eco-top: route-top

@@ -609,11 +609,96 @@ proc worst_hold {} {
   }
   return $worst
 }
+
+# Sign-off extracts the wires with OpenROAD's extractor, on which some test-mode ends keep less hold than on the
+# router's extraction that the repair judges by: the sampler port's smp_rsp_data[177] read -3.4 ps at sign-off in
+# shift and capture at FF, where this stage had read +3.1 ps (run r24). In the test modes, before each repair, the
+# ends under the margin on sign-off's extraction are timed on the router's as well, and each register (or partition)
+# keeps, as more hold uncertainty at its clock pin, the most by which such an end of it reads less hold on sign-off's,
+# so that the repair on the router's wires pads it for sign-off's. The check after each repair is made on sign-off's
+# extraction, with the uncertainties of the constraints alone.
+set hold_window $::env(ECO_HOLD_MARGIN)
+set hold_base {}
+if {$mode ne "func"} {
+  foreach pin $takers {
+    dict set hold_base $pin [expr {10 + $::env(ECO_PARTITION_HOLD_EXTRA)}]
+  }
+}
+proc base_hold_uncertainty {pin} {
+  if {[dict exists $::hold_base $pin]} {
+    return [dict get $::hold_base $pin]
+  }
+  return 10
+}
+
+# hold slack of each end under the window, with its register's clock pin, at each corner; ends without a
+# clock pin (output ports) are left to the constraints
+proc hold_slacks {window} {
+  set slacks {}
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $window -group_path_count 1000000 \
+      -endpoint_path_count 1] {
+      set clock_pin [get_property $path endpoint_clock_pin]
+      if {$clock_pin eq "" || $clock_pin eq "NULL"} {
+        continue
+      }
+      dict set slacks [get_full_name [get_property $path endpoint]] $corner \
+        [list [get_full_name $clock_pin] [get_property $path slack]]
+    }
+  }
+  return $slacks
+}
+
+# clock pin -> how much less hold sign-off's extraction gives its worst end than the router's, on the layout as it is
+proc open_hold_offsets {name} {
+  open_extraction ${name}_open
+  set open [hold_slacks $::hold_window]
+  read_extraction $name
+  set offsets {}
+  dict for {end corners} $open {
+    dict for {corner item} $corners {
+      lassign $item clock_pin open_slack
+      set path [lindex [find_timing_paths -to [get_pins $end] -path_delay min -corner $corner] 0]
+      if {$path eq ""} {
+        error "eco: no hold path to $end on the router's extraction"
+      }
+      set delta [expr {[get_property $path slack] - $open_slack}]
+      if {$delta > 0.05 && (![dict exists $offsets $clock_pin] || $delta > [dict get $offsets $clock_pin])} {
+        dict set offsets $clock_pin $delta
+      }
+    }
+  }
+  return $offsets
+}
+
+proc set_hold_offsets {offsets scale} {
+  dict for {pin delta} $offsets {
+    set_clock_uncertainty -hold [expr {[base_hold_uncertainty $pin] + $scale * $delta}] [get_pins $pin]
+  }
+}
+
 for {set pass 1} {$pass <= 2} {incr pass} {
+  if {$mode ne "func"} {
+    set offsets [open_hold_offsets ${stem}_pre$pass]
+    set largest 0.0
+    dict for {pin delta} $offsets {
+      set largest [expr {max($largest, $delta)}]
+    }
+    puts [format "eco %s: repair %d, %d clock pins of ends under %.0f ps of hold read up to %.1f ps less on sign-off's extraction" \
+      $mode $pass [dict size $offsets] $hold_window $largest]
+    set_hold_offsets $offsets 1
+  }
   source $::env(TOOL_HOOKS)/eco_repair.tcl
-  read_extraction ${stem}_$pass
-  set worst [worst_hold]
-  puts [format "eco %s: repair %d, worst hold %.1f ps on a full extraction" $mode $pass $worst]
+  if {$mode ne "func"} {
+    set_hold_offsets $offsets 0
+    open_extraction ${stem}_open_$pass
+    set worst [worst_hold]
+    puts [format "eco %s: repair %d, worst hold %.1f ps on sign-off's extraction" $mode $pass $worst]
+  } else {
+    read_extraction ${stem}_$pass
+    set worst [worst_hold]
+    puts [format "eco %s: repair %d, worst hold %.1f ps on a full extraction" $mode $pass $worst]
+  }
   if {$worst >= 0} {
     break
   }
