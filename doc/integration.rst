@@ -271,9 +271,12 @@ either way are expected. 5 ps is half of the top's hold margin (10 ps), so the
 optimism that passes is covered by the margin the flow keeps. A pessimistic
 view costs margin but hides no miss, and may differ by twice as much.
 
-The differences below are from ``make abstract-check`` on the layouts of commit
-a42e5ad, as the view's slack less the reference's, where a positive figure
-means an optimistic view. Every part passed.
+The differences below are from ``make abstract-check`` in run r25, on the
+layouts of commit a47c509, as the view's slack less the reference's, where a
+positive figure means an optimistic view. One port fails: the top's typical
+view reads the hold of ``scan_in[10]`` 5.1 ps better than the top's own timing
+(-60.2 against -65.2 ps). Until that is resolved, the cluster should allow
+the ``scan_in`` ports 5 ps more hold margin than the typical view gives.
 
 .. list-table::
    :header-rows: 1
@@ -285,16 +288,16 @@ means an optimistic view. Every part passed.
      - Largest hold difference
    * - ``abstract-timing``
      - ``sgw_partition``, slow, typical, fast
-     - -3.6, -3.6, -3.4 ps
-     - -5.5, +3.8, +3.4 ps
+     - -4.6, -5.0, -4.3 ps
+     - -5.5, +4.8, +4.1 ps
    * - ``abstract-timing``
      - ``sgw``, slow, typical, fast
-     - -2.4, -2.4, -3.1 ps
-     - +3.0, +2.9, +2.9 ps
+     - -3.7, -4.2, -4.5 ps
+     - +4.7, +5.1 (fails), +4.2 ps
    * - ``abstract-flat``
      - ``sgw``, SS, FF
-     - -2.3, -1.5 ps
-     - -1.1, +1.0 ps
+     - -2.1, -1.2 ps
+     - +2.2, +1.6 ps
 
 ``abstract-lef`` found both LEF abstracts equal to their GDS, with 1,288 pins
 on the partition and 6,537 on the top.

@@ -386,8 +386,8 @@ top level with the partitions the response port registers missed hold against
 that reference at FF. The stage then moves single buffers of the partitions'
 legs between RVT, LVT and SLVT, which changes no wire, while that narrows the
 spread of the capture clock at the partitions' pins. Last, it repairs hold in
-capture and shift, and takes back any test-mode hold buffer that leaves a
-functional path under 30 ps of setup.
+capture and shift on the wires as sign-off extracts them, and takes back any
+test-mode hold buffer that leaves a functional path under 30 ps of setup.
 
 Clock multiplexers
 ------------------
@@ -843,8 +843,8 @@ report, a review or a failing test.
 Implementation results
 ======================
 
-The figures below come from run r22, a ``make signoff`` on a clean checkout of
-commit 7b4f05d (records in the run folder). The README lists every target
+The figures below come from run r25, a ``make signoff`` on a clean checkout of
+commit a47c509 (records in the run folder). The README lists every target
 against its result, and the open items with their figures.
 
 .. list-table::
@@ -859,25 +859,25 @@ against its result, and the open items with their figures.
      - SIGNOFF OPEN (drop and DRC stand as tool items)
    * - Worst setup at SS, functional mode
      - +47.2 ps
-     - met (lockup latches borrow), +38.0 ps beyond them in flat timing
+     - met (lockup latches borrow), +37.8 ps beyond them in flat timing
    * - Worst hold, every mode and corner
      - +13.4 ps
-     - +0.46 ps (capture at FF)
-   * - Flat hold in shift and capture at FF
+     - +2.8 ps (shift and capture at FF)
+   * - Flat hold at FF
      - \-
-     - -10.0 ps at the response port registers (open)
+     - +5.5 ps in func, +4.3 ps in shift and capture
    * - Static drop at 1.25 times the worse load
      - 0.32%
-     - 1.59% VDD, 1.87% VSS (sum 1.91% and 2.17%)
+     - 1.63% VDD, 1.92% VSS (sum 1.95% and 2.22%)
    * - Cell area (standard cells)
      - 4,392 um2, utilization 54.3%
-     - 4,678 um2
+     - 4,574 um2
    * - Power at the workload (sign-off, SRAMs at their own Liberty power)
      - 49.8 mW
-     - 427.9 mW
+     - 427.7 mW
    * - Capture clock spread at the partitions' pins
      - \-
-     - 20.0 ps against 20 ps (open)
+     - 9.9 ps
 
 Known limits
 ============

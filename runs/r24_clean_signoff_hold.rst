@@ -1,5 +1,5 @@
 Clean sign-off of commit 22412cd, stopped on test-mode hold
-==========================================================
+===========================================================
 
 ``make signoff THREADS=8 SIGNOFF_JOBS=8`` ran on a fresh clone of commit
 22412cd with an empty HOME. The commit carries the changes of run r23: views
