@@ -16,7 +16,8 @@ route-top: cts-top
 	$(call top_figures,global route,$(TOP_LOGS)/5_1_grt.log)
 	@grep -h -E 'Number of violations|DRT-0199' $(TOP_LOGS)/5_2_route.log | tail -1
 
-# ECO on the routed top, one session a step: scan clock legs matched, then hold repaired in capture and in shift,
+# ECO on the routed top, one session a step: inputs far from their first cells buffered at the pin, scan clock legs
+# matched, then hold repaired in capture and in shift,
 # then the functional mode's setup and hold, the scan enables' slew, and a second round of the three in which the
 # nets of the functional paths with little setup slack take no hold buffer. The slew repair speeds up scan enable
 # branches, and last in the stage it left scan_en to u_reg_file.scratch[0] 1.9 ps under hold in capture at FF at
@@ -31,19 +32,22 @@ ECO_PARTITION_HOLD_EXTRA := 15
 # Flat timing counts the test clock's port budgets from a reference about 12 ps earlier than the top's own (run r19),
 # so in the test modes the register and reset inputs get this much more hold in the ECO (ps).
 ECO_PORT_HOLD_EXTRA := 15
-ECO_SESSION = ECO_MODE=$(1) ECO_ROUND=$(4) ECO_SDC=constraints/sgw_$(if $(filter legs,$(1)),capture,$(if $(filter slew,$(1)),func,$(1))).sdc \
-  ECO_IN=$(2) ECO_OUT=$(3) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PARTITION_HOLD_EXTRA=$(ECO_PARTITION_HOLD_EXTRA) \
+# An input whose loads lie farther than this from its pin gets a buffer at the pin, so that its timing views hold (um).
+ECO_PORT_REACH := 20
+ECO_SESSION = ECO_MODE=$(1) ECO_ROUND=$(4) ECO_SDC=constraints/sgw_$(if $(filter legs,$(1)),capture,$(if $(filter slew ports,$(1)),func,$(1))).sdc \
+  ECO_IN=$(2) ECO_OUT=$(3) ECO_PORT_REACH=$(ECO_PORT_REACH) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PARTITION_HOLD_EXTRA=$(ECO_PARTITION_HOLD_EXTRA) \
   ECO_PORT_HOLD_EXTRA=$(ECO_PORT_HOLD_EXTRA) EXTRACT_LEFS='$(CHECK_LEFS) $(CURDIR)/$(PARTITION_VIEWS)/sgw_partition.lef' \
   $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/sgw/eco.tcl RUN_LOG_NAME_STEM=eco_$(1)_$(4) > /dev/null
 
 build/sgw/eco.sha: FORCE
 	$(call stamp,$@,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc flow/sgw/eco.tcl $(VIEW_EXTRACTION_FILES) $(TOP_CONSTRAINTS) \
-	  $(wildcard tools/hooks/eco_*.tcl) flow/sgw/config.mk flow/backend_top.mk,$(ECO_HOLD_MARGIN) $(ECO_PARTITION_HOLD_EXTRA) $(ECO_PORT_HOLD_EXTRA))
+	  $(wildcard tools/hooks/eco_*.tcl) flow/sgw/config.mk flow/backend_top.mk,$(ECO_PORT_REACH) $(ECO_HOLD_MARGIN) $(ECO_PARTITION_HOLD_EXTRA) $(ECO_PORT_HOLD_EXTRA))
 
 $(TOP_FINAL_RESULTS)/5_route.odb: build/sgw/eco.sha
 	rm -rf $(TOP_FINAL_RESULTS) $(ECO_LOGS) $(TOP_WORK)/reports/asap7/sgw/eco $(TOP_WORK)/objects/asap7/sgw/eco
 	mkdir -p $(TOP_FINAL_RESULTS)
-	$(call ECO_SESSION,legs,$(TOP_RESULTS)/5_route.odb,$(TOP_FINAL_RESULTS)/eco_legs.odb,1)
+	$(call ECO_SESSION,ports,$(TOP_RESULTS)/5_route.odb,$(TOP_FINAL_RESULTS)/eco_ports.odb,1)
+	$(call ECO_SESSION,legs,$(TOP_FINAL_RESULTS)/eco_ports.odb,$(TOP_FINAL_RESULTS)/eco_legs.odb,1)
 	$(call ECO_SESSION,capture,$(TOP_FINAL_RESULTS)/eco_legs.odb,$(TOP_FINAL_RESULTS)/eco_capture_1.odb,1)
 	$(call ECO_SESSION,shift,$(TOP_FINAL_RESULTS)/eco_capture_1.odb,$(TOP_FINAL_RESULTS)/eco_shift_1.odb,1)
 	$(call ECO_SESSION,func,$(TOP_FINAL_RESULTS)/eco_shift_1.odb,$(TOP_FINAL_RESULTS)/eco_func_1.odb,1)
@@ -51,7 +55,7 @@ $(TOP_FINAL_RESULTS)/5_route.odb: build/sgw/eco.sha
 	$(call ECO_SESSION,capture,$(TOP_FINAL_RESULTS)/eco_slew_1.odb,$(TOP_FINAL_RESULTS)/eco_capture_2.odb,2)
 	$(call ECO_SESSION,shift,$(TOP_FINAL_RESULTS)/eco_capture_2.odb,$(TOP_FINAL_RESULTS)/eco_shift_2.odb,2)
 	$(call ECO_SESSION,func,$(TOP_FINAL_RESULTS)/eco_shift_2.odb,$(TOP_FINAL_RESULTS)/eco_func_2.odb,2)
-	@grep -h -E '^eco' $(foreach step,legs_1 capture_1 shift_1 func_1 slew_1 capture_2 shift_2 func_2,$(ECO_LOGS)/eco_$(step).log)
+	@grep -h -E '^eco' $(foreach step,ports_1 legs_1 capture_1 shift_1 func_1 slew_1 capture_2 shift_2 func_2,$(ECO_LOGS)/eco_$(step).log)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_FINAL_RESULTS)/5_route.sdc
 	cp $(TOP_FINAL_RESULTS)/eco_func_2.odb $@
 

@@ -44,6 +44,77 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
+# A timing view lumps an input's wires inside the block into the pin's capacitance, and times the block from the
+# pin with an ideal edge. Where the placer left an input's first cell far from its pin, the driver outside sees an RC
+# wire that the view does not: scan_in[10], 91 um from its first buffer, read hold 5.1 ps better in the typical view
+# than on the routed top (run r25), while the inputs whose first cell lies within 10 um of the pin read at most
+# 0.3 ps apart. This session gives each input whose loads lie farther than the reach from its pin a buffer at the
+# pin, ahead of the repairs, which keep the pin's net as it is.
+proc pin_centre {port} {
+  set box [[lindex [$port getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc port_reach {port} {
+  lassign [pin_centre $port] x y
+  set reach 0
+  foreach iterm [[$port getNet] getITerms] {
+    lassign [$iterm getAvgXY] found load_x load_y
+    if {!$found} {
+      error "eco ports: no place for [[$iterm getInst] getName] on [$port getName]"
+    }
+    set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+  }
+  return $reach
+}
+
+if {$mode eq "ports"} {
+  set dbu [$block getDefUnits]
+  set limit [expr {$::env(ECO_PORT_REACH) * $dbu}]
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set far {}
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    if {[lsearch -exact [lmap pattern $::env(CLOCK_PORTS) {string match $pattern [$port getName]}] 1] >= 0} {
+      continue
+    }
+    if {[port_reach $port] > $limit} {
+      lappend far $port
+    }
+  }
+  source $::env(TOOL_HOOKS)/eco_edits_open.tcl
+  foreach port $far {
+    set net [$port getNet]
+    set reach [port_reach $port]
+    lassign [pin_centre $port] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell [get_lib_cells */$::env(PORT_BUFFER_CELL)] -net [$net getName] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name pin_buffer -net_name pin_buffer_net
+    $net setDoNotTouch $kept
+    puts [format "eco ports: %s had its loads %.1f um from the pin" [$port getName] [expr {double($reach) / $dbu}]]
+  }
+  source $::env(TOOL_HOOKS)/eco_edits_route.tcl
+  global_route -end_incremental
+  set worst 0
+  foreach port $far {
+    set worst [expr {max($worst, [port_reach $port])}]
+  }
+  puts [format "eco ports: %d inputs given a buffer at the pin, their loads now at most %.1f um from it" \
+    [llength $far] [expr {double($worst) / $dbu}]]
+  refill
+  write_db $::env(ECO_OUT)
+  exit
+}
+
 # The scan clocks of the partitions reach no edge-triggered register of the top, where the router's copy of the
 # constraints' port budget procedure looks for its reference, so those budgets would count from the ideal edge,
 # 600 ps early. Sign-off counts them from the lockup latch on that clock nearest the latches' mean arrival, and so
