@@ -224,6 +224,21 @@ picture-partition: place-partition
 	$(call PICTURE,build/sgw_partition/place/sgw_partition.place.def,,build/sgw_partition/place/sgw_partition_place.png) \
 	  > build/sgw_partition/place/picture.log 2>&1 || { tail -20 build/sgw_partition/place/picture.log; exit 1; }
 
+# both routed levels as sign-off reads them, the partitions in the top by their LEF abstract, and copies of 1,200
+# pixels in 64 colours in build/pictures, as runs/ keeps them. The layouts come from final-partition and final-top,
+# which are not run from here, since each run merges a new GDS.
+.PHONY: pictures-final
+pictures-final:
+	@test -s $(BACKEND_FINAL)/final.def -a -s $(TOP_FINAL)/final.def \
+	  || { echo "pictures-final: FAIL, no routed layouts, run make final-partition final-top"; exit 1; }
+	$(call PICTURE,$(BACKEND_FINAL)/final.def,,$(BACKEND_FINAL)/sgw_partition_final.png) \
+	  > $(BACKEND_FINAL)/picture.log 2>&1 || { tail -20 $(BACKEND_FINAL)/picture.log; exit 1; }
+	$(call PICTURE,$(TOP_FINAL)/final.def,$(PARTITION_VIEWS)/sgw_partition.lef,$(TOP_FINAL)/sgw_final.png) \
+	  > $(TOP_FINAL)/picture.log 2>&1 || { tail -20 $(TOP_FINAL)/picture.log; exit 1; }
+	mkdir -p build/pictures
+	convert $(BACKEND_FINAL)/sgw_partition_final.png -resize 1200x -strip -colors 64 build/pictures/sgw_partition_final.png
+	convert $(TOP_FINAL)/sgw_final.png -resize 1200x -strip -colors 64 build/pictures/sgw_final.png
+
 # top layout through the stock flow, the partitions by their views
 TOP_WORK := build/sgw
 TOP_RESULTS := $(TOP_WORK)/results/asap7/sgw/base

@@ -67,3 +67,14 @@ r19   commit 81a1c8d         +37.9   +240.7  +312.7  +713.5  +9.0    +1261.7
 r22   commit 7b4f05d         +38.0   +240.1  +311.9  +713.0  +11.9   +1262.3
 r25   commit a47c509         +37.8   +239.6  +295.8  +736.2  +205.6  +1352.5
 ===== ====================== ======= ======= ======= ======= ======= =======
+
+Pictures
+--------
+
+``sgw_place.png`` and ``sgw_partition_place.png`` are the placed layouts, drawn
+by ``make place-top`` and ``make picture-partition`` and reduced to 1,200
+pixels. ``sgw_final.png`` and ``sgw_partition_final.png`` are the routed layouts
+that sign-off reads, supply straps hidden and the partitions in the top by
+their LEF abstract, drawn by ``make pictures-final`` (copies in
+``build/pictures``), from the layouts of commit 2eb7a75 in the working tree.
+All four are generated files.
