@@ -271,12 +271,18 @@ either way are expected. 5 ps is half of the top's hold margin (10 ps), so the
 optimism that passes is covered by the margin the flow keeps. A pessimistic
 view costs margin but hides no miss, and may differ by twice as much.
 
-The differences below are from ``make abstract-check`` in run r25, on the
-layouts of commit a47c509, as the view's slack less the reference's, where a
-positive figure means an optimistic view. One port fails: the top's typical
-view reads the hold of ``scan_in[10]`` 5.1 ps better than the top's own timing
-(-60.2 against -65.2 ps). Until that is resolved, the cluster should allow
-the ``scan_in`` ports 5 ps more hold margin than the typical view gives.
+A view lumps the wires that hang on an input pin inside the block into the
+pin's capacitance and times the block from the pin, so it holds only where the
+input's first cell lies near its pin. At the top, each input whose loads lay
+over 20 um from its pin got a buffer at the pin in the ECO stage (39 inputs,
+among them 29 ``scan_in`` bits); every top input's farthest load now lies
+within 20 um of its pin. In the partition, the inputs whose first cell lies
+40 um or more from the pin read up to 4.8 ps optimistic, where every other
+input reads at most 0.9 ps optimistic.
+
+The differences below are from ``make abstract-check`` in run r26, on the
+layouts of commit 2eb7a75, as the view's slack less the reference's, where a
+positive figure means an optimistic view. Every part passes.
 
 .. list-table::
    :header-rows: 1
@@ -292,8 +298,8 @@ the ``scan_in`` ports 5 ps more hold margin than the typical view gives.
      - -5.5, +4.8, +4.1 ps
    * - ``abstract-timing``
      - ``sgw``, slow, typical, fast
-     - -3.7, -4.2, -4.5 ps
-     - +4.7, +5.1 (fails), +4.2 ps
+     - -1.0, -0.9, -0.7 ps
+     - +0.7, +0.7, +0.5 ps
    * - ``abstract-flat``
      - ``sgw``, SS, FF
      - -2.1, -1.2 ps

@@ -843,8 +843,8 @@ report, a review or a failing test.
 Implementation results
 ======================
 
-The figures below come from run r25, a ``make signoff`` on a clean checkout of
-commit a47c509 (records in the run folder). The README lists every target
+The figures below come from run r26, a ``make signoff`` on a clean checkout of
+commit 2eb7a75 (records in the run folder). The README lists every target
 against its result, and the open items with their figures.
 
 .. list-table::
@@ -859,25 +859,25 @@ against its result, and the open items with their figures.
      - SIGNOFF OPEN (drop and DRC stand as tool items)
    * - Worst setup at SS, functional mode
      - +47.2 ps
-     - met (lockup latches borrow), +37.8 ps beyond them in flat timing
+     - met (lockup latches borrow), +39.8 ps beyond them in flat timing
    * - Worst hold, every mode and corner
      - +13.4 ps
-     - +2.8 ps (shift and capture at FF)
+     - +3.1 ps (shift and capture at FF)
    * - Flat hold at FF
      - \-
      - +5.5 ps in func, +4.3 ps in shift and capture
    * - Static drop at 1.25 times the worse load
      - 0.32%
-     - 1.63% VDD, 1.92% VSS (sum 1.95% and 2.22%)
+     - 1.63% VDD, 1.93% VSS (sum 1.95% and 2.23%)
    * - Cell area (standard cells)
      - 4,392 um2, utilization 54.3%
-     - 4,574 um2
+     - 4,577 um2
    * - Power at the workload (sign-off, SRAMs at their own Liberty power)
      - 49.8 mW
      - 427.7 mW
    * - Capture clock spread at the partitions' pins
      - \-
-     - 9.9 ps
+     - 14.7 ps
 
 Known limits
 ============

@@ -46,6 +46,10 @@ r25   partition sign-off, PASS     +47.2   0     +13.4  \-       0     4,392    
 r25   top       sign-off, OPEN     0       0     +2.8   \-       545   4,574      r25_clean_signoff.rst
 r25   partition release, PASS     +47.2   0     +13.4  \-       0     4,392      r25_clean_signoff.rst
 r25   top       release, FAIL     0       0     +2.8   \-       545   4,574      r25_clean_signoff.rst
+r26   partition sign-off, PASS     +47.2   0     +13.4  \-       0     4,392      r26_clean_signoff.rst
+r26   top       sign-off, OPEN     0       0     +3.1   \-       545   4,577      r26_clean_signoff.rst
+r26   partition release, PASS     +47.2   0     +13.4  \-       0     4,392      r26_clean_signoff.rst
+r26   top       release, FAIL     0       0     +3.1   \-       545   4,577      r26_clean_signoff.rst
 ===== ========= ================= ======= ===== ====== ======== ===== ========== ===============
 
 Hold is not judged before the clock tree, and DRC not before routing. From r14
@@ -66,6 +70,7 @@ r16   commit a42e5ad         +21.1   +223.3  +287.4  +713.8  +145.3  +1344.8
 r19   commit 81a1c8d         +37.9   +240.7  +312.7  +713.5  +9.0    +1261.7
 r22   commit 7b4f05d         +38.0   +240.1  +311.9  +713.0  +11.9   +1262.3
 r25   commit a47c509         +37.8   +239.6  +295.8  +736.2  +205.6  +1352.5
+r26   commit 2eb7a75         +39.8   +228.5  +295.2  +735.6  +202.6  +1350.1
 ===== ====================== ======= ======= ======= ======= ======= =======
 
 Pictures
