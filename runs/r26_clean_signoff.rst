@@ -173,6 +173,16 @@ script then read as 9.9 ps). Against run r25, ``u_partition6``'s pin arrives
 ``u_partition1`` still the latest (626.2 ps). What moved them between the leg
 session and the final layout was not traced.
 
+Before the run ended, in the working tree at commit 2eb7a75 on the same
+layouts, the fifteen ``-bad`` targets that continuous integration does not run
+(``cell-shares-bad``, ``integration-tables-check-bad``,
+``drc-signoff-markers-bad``, ``scan-clocks-top-bad``,
+``check-floorplan-top-bad``, ``throughput-entries-bad``, ``idle-power-bad``,
+``mbist-netlist-bad``, ``scan-shift-bad``, ``scan-capture-bad``,
+``flat-clock-bad``, ``abstract-check-bad``, ``ir-scaled-bad``,
+``ir-results-current-bad`` and ``flat-timing-bad``) each passed, that is, each
+check failed on its bad input.
+
 After the run, in the working tree with the run's build, ``make ir-results``
 wrote ``runs/ir`` again for these layouts (top VDD 1.63% and VSS 1.93% at 1.25
 times the functional load), and ``make handoff`` gathered the hand-off views.
