@@ -184,6 +184,7 @@ module sgw
   logic                                  response_clock;
   logic [PARTITIONS-1:0]                 partition_clock;
   logic                                  core_rst;
+  logic                                  spine_rst;
   logic                                  reg_rst;
   logic                                  outbound_enable;
   logic                                  response_enable;
@@ -275,6 +276,7 @@ module sgw
     .clk             (core_clock),
     .rst             (core_rst),
     .partition_rst_n (partition_rst_n),
+    .spine_rst       (spine_rst),
     .core_active     (core_active)
   );
 
@@ -335,7 +337,7 @@ module sgw
   sgw_response_router u_response_router (
     .clk             (core_clock),
     .gated_clk       (response_clock),
-    .rst             (core_rst),
+    .rst             (spine_rst),
     .scan_mode       (scan_mode),
     .smp_rsp_valid   (smp_rsp_valid),
     .smp_rsp_ready   (smp_rsp_ready),
@@ -364,7 +366,7 @@ module sgw
   // mbist
   sgw_mbist_control u_mbist_control (
     .core_clk      (core_clock),
-    .core_rst      (core_rst),
+    .core_rst      (spine_rst),
     .reg_clk       (reg_clock),
     .reg_rst       (reg_rst),
     .start_write   (mbist_start_write),

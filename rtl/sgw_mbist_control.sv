@@ -21,6 +21,7 @@ module sgw_mbist_control
   logic                  start_request;
   logic                  start_raise;
   logic                  acknowledge;
+  logic                  core_rst_q;
   logic                  acknowledge_sync;
   logic                  request_sync;
   logic                  start_pulse;
@@ -49,18 +50,24 @@ module sgw_mbist_control
 
   assign start_pending = start_queued || start_request;
 
-  // rising edge on the core clock. the synchronizer and the edge register reset to 1, so a
-  // request left high across a core reset is taken as acknowledged and never run
-  sgw_sync_set u_request_sync (
+  // rising edge on the core clock. the synchronizer is not reset with the core domain, so a request
+  // raised during a core reset is seen there and run after the release
+  sgw_sync u_request_sync (
     .clk (core_clk),
-    .rst (core_rst),
+    .rst (1'b0),
     .d   (start_request),
     .q   (request_sync)
   );
 
+  // a request already high at the first edge of a core reset is acknowledged and dropped. one that
+  // rises later keeps the acknowledge low until the release, so the first cycle out of reset starts it
+  always_ff @(posedge core_clk) begin
+    core_rst_q <= core_rst;
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      acknowledge <= 1'b1;
+      acknowledge <= request_sync && (acknowledge || !core_rst_q);
       start_pulse <= 1'b0;
       mbist_start <= '0;
     end else begin
