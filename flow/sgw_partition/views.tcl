@@ -6,6 +6,10 @@ read_db $::env(VIEW_DB)
 # without a driving cell on clk, which the model would count into every arc
 set ::timing_views 1
 read_sdc $::env(VIEW_SDC)
+
+# one view serves every mode, so the test pins are left free: a pin held constant would get no arc, and the top
+# would not time scan_en into the partition in capture
+unset_case_analysis [get_ports {scan_mode scan_en}]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # the derates stay set. The model writes its delay arcs without them, and the top derates those, but its setup and
