@@ -774,10 +774,46 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     break
   }
 }
-report_end_slack "eco $mode, after repair"
 foreach net $guarded_nets {
   $net setDoNotTouch 0
 }
+
+# The repair can leave an end under hold with no change at all, when the nets ahead of it are held for functional
+# setup: smp_rsp_valid into the sampler port's valid register kept -7.1 ps at FF in capture and shift, with 87.8 ps of
+# functional setup at SS, because the net that it shares with the port gate's enable (27.5 ps) was held. Such an end
+# gets a delay cell at its own pin, which no other path passes. The functional session that follows takes it out
+# again if it costs the path its setup.
+if {$mode ne "func" && $worst < 0} {
+  set ends {}
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 1000 \
+      -endpoint_path_count 1] {
+      if {[get_property $path endpoint_clock_pin] ne ""} {
+        dict set ends [get_full_name [get_property $path endpoint]] 1
+      }
+    }
+  }
+  # named as the repair names its hold buffers, so that the functional session can find them
+  set number 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^hold(\d+)$} [$inst getName] -> index]} {
+      set number [expr {max($number, $index)}]
+    }
+  }
+  source $::env(TOOL_HOOKS)/eco_edits_open.tcl
+  foreach end [dict keys $ends] {
+    incr number
+    insert_buffer -buffer_cell [get_lib_cells */HB1xp67_ASAP7_75t_R] -load_pins [get_pins $end] \
+      -buffer_name hold$number -net_name hold_net$number
+  }
+  source $::env(TOOL_HOOKS)/eco_edits_route.tcl
+  global_route -end_incremental
+  open_extraction ${stem}_open_ends
+  set worst [worst_hold]
+  puts [format "eco %s: %d ends given a delay cell at the pin, worst hold %.1f ps on sign-off's extraction" \
+    $mode [dict size $ends] $worst]
+}
+report_end_slack "eco $mode, after repair"
 report_partition_clocks "eco $mode"
 report_stage_figures "eco $mode"
 
