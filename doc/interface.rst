@@ -444,10 +444,12 @@ Descriptor handshake
 A descriptor is transferred at an edge where ``eu<i>_desc_valid`` and
 ``eu<i>_desc_ready`` are both 1. The EU must hold valid and the descriptor
 stable until the transfer. ``eu<i>_desc_ready`` may be high while valid is low.
-After a cycle in which ready is high, it stays high only while the partition is
-empty. Under load ready is therefore high at most every other cycle, and a
-partition accepts at most one descriptor every two cycles. The EU must not assume
-that descriptors are accepted on consecutive cycles.
+After a cycle in which ready is high, it stays high only if the partition was
+empty in that cycle, judged before a descriptor transferred at its edge. An empty
+partition therefore accepts descriptors on two consecutive cycles. Under load
+ready is high at most every other cycle, and a partition accepts at most one
+descriptor every two cycles. The EU must not assume that descriptors are
+accepted on consecutive cycles.
 
 GRF read timing
 ---------------
@@ -513,6 +515,15 @@ freed, and after each reset it returns its buffer depth (section Integration
 rules). The depth must be 4 to 255. At least 4 credits are needed for a
 4-register message, and the counter has 8 bits.
 
+A credit goes round in 12 + d cycles, where d is the receiver's delay from taking
+a beat to returning its credit (d = 1 when the credit is high in the cycle after
+the beat). The 12 cycles run from the edge at which the block samples the credit
+to the edge at which the receiver takes the beat that it pays for. Because a
+message is granted only with credits for all its beats, a port carries one
+register a cycle when the depth is at least 11 + d + B, where B is the largest
+message in registers. With 4-register messages that is 15 + d, or 16 for d = 1. A
+smaller depth D carries D / (12 + d) of full load with 1-register messages.
+
 Sampler and L1 responses
 ------------------------
 
@@ -525,11 +536,16 @@ responses do not interleave on one stream. A response goes back on the stream of
 the port that carried its request. The two streams interleave freely, and
 responses to different messages may come back in any order.
 
-From the transfer of the last beat that a GRF write carries (cycle 0), the write
-is accepted by the end of cycle 6, or cycle 7 for the tail write of a destination
-at a byte offset, when nothing contends. Contention is a stalled GRF port, older
-beats still waiting in the partition, or the other stream's beat for the same
-partition in the same cycle.
+From the transfer of a response's last beat (cycle 0), each GRF write that
+carries that beat is accepted by the end of cycle 6, or cycle 7 for the tail write
+of a destination at a byte offset, when nothing contends. Contention is a stalled
+GRF port, older beats still waiting in the partition or with writes still pending
+there (another entry's offset tail takes the write port for a cycle), an older
+beat of the same stream still held at the port by a collision, or the other
+stream's beat for the same partition in the same cycle. A write that carries the
+tail of an earlier beat has no bound counted from that beat, because the tail
+waits for the next beat into the crossbar (the specification, section Response
+path) and the beats of one response may come with idle cycles between them.
 
 Register port handshake
 -----------------------
@@ -562,9 +578,12 @@ order in which they reach the partition.
 Register map
 ============
 
-Registers are 32 bits wide at byte addresses, in the ``reg_clk`` domain. Fields
-that come from the core domain are synchronized and lag it by a few ``reg_clk``
-cycles.
+Registers are 32 bits wide at byte addresses, in the ``reg_clk`` domain. Bits that
+the table does not list read 0, and writes to them are ignored (for example
+``MBIST_CTRL[31:1]``). Fields that come from the core domain are synchronized, and
+a read shows the core domain's state of at most 5 ``reg_clk`` cycles before
+``reg_req`` rises. The drop count, which crosses by a handshake, takes the
+longest.
 
 .. list-table::
    :header-rows: 1
@@ -640,21 +659,49 @@ reset synchronizers reset synchronously.
    * - ``core_rst_n``
      - all traffic, descriptor slots, scoreboards, response buffers, credit
        counters, MBIST done and fail bits, the drop count, and an MBIST start
-       already raised to the core domain
+       raised before the reset takes hold (section Where requests meet)
      - the register file (``SCRATCH`` keeps its value)
    * - ``reg_rst_n``
      - the registers and the register domain's synchronizers
-     - all traffic, and an MBIST run that the core domain has taken
+     - all traffic, an MBIST run that the core domain has taken, the drop count
+       and the MBIST results. ``DROP_COUNT``, ``MBIST_STATUS`` and the fail
+       registers read them again once the synchronizers have caught up.
 
 While the core domain is in reset, ``eu<i>_desc_ready``, ``smp_rsp_ready`` and
 ``l1_rsp_ready`` stay 0, no credit is counted or used, no request beat or GRF
 access is driven, and queries are answered not busy because the scoreboards are
 empty. While the register domain is in reset, ``reg_ack`` stays 0 and a raised
-``reg_req`` waits. A transfer offered in the first cycle after a release is taken
-once the domain is out of reset, and the initiator must hold it until then. The
-core domain leaves reset before the 8th rising edge of ``core_clk`` after
-``core_rst_n`` rises, and the register domain after the two ``reg_clk`` edges of
-its reset synchronizer.
+``reg_req`` waits.
+
+The table gives the edges at which each port stops and starts again. Edges are
+rising edges of the domain's clock, counted from the first one after the reset
+input changes. A transfer taken before its port stops is cleared with the rest of
+the traffic unless it has completed. A transfer offered from the first cycle after
+a release is taken at the edge given, and the initiator must hold it until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Ports
+     - After the reset falls
+     - After the reset rises
+   * - ``eu<i>_`` descriptor, GRF read and GRF write
+     - no transfer from the 8th ``core_clk`` edge
+     - first descriptor taken at the 9th edge
+   * - ``smp_rsp_`` and ``l1_rsp_``
+     - no beat taken from the 6th edge
+     - first beat taken at the 6th edge
+   * - ``smp_req_`` and ``l1_req_`` beats
+     - no beat from the 4th edge
+     - beats follow the first descriptors
+   * - ``smp_req_credit`` and ``l1_req_credit``
+     - counters cleared at the 3rd edge
+     - credits counted from the one sampled at the 3rd edge
+   * - register port
+     - ``reg_ack`` rises at the 2nd ``reg_clk`` edge at the latest
+     - ``reg_req`` sampled from the 3rd ``reg_clk`` edge, ``reg_ack`` rises
+       at the 4th
 
 In shift and capture the raw port resets bypass the synchronizers and reset the
 logic directly.
@@ -710,15 +757,20 @@ Where requests meet
      - new descriptors are blocked at once. The engine starts once the
        partition is empty, so in-flight messages complete, which needs their
        credits and responses.
-   * - a ``START`` written while the core domain is in reset
-     - held in the register domain and run once the core domain leaves reset
-   * - a ``START`` already raised to the core domain when a core reset comes
-     - dropped and not run after the reset. Software writes ``START`` again
-       once ``STATUS[8]`` is 1.
+   * - a ``START`` written during a core reset, that is, whose request rises
+       (at the ``reg_clk`` edge that ends its ``reg_ack`` cycle) after the 3rd
+       ``core_clk`` edge after ``core_rst_n`` falls
+     - held in the register domain (``START`` reads 1) and run once the core
+       domain leaves reset
+   * - a ``START`` whose request rises before that edge
+     - dropped with the reset, also when its run has begun, and not run after
+       it. Software writes ``START`` again once ``STATUS[8]`` is 1.
+   * - a ``START`` whose request rises 2 to 4 ``core_clk`` cycles after
+       ``core_rst_n`` falls
+     - either of the two outcomes, because the fall and the request pass
+       synchronizers that may take one more cycle
    * - a write of 1 to ``START`` while it reads 1
      - no second run
-   * - credits before the 8th ``core_clk`` edge after ``core_rst_n`` rises
-     - may be lost
    * - a source, destination or query range that passes r127
      - not supported. Registers wrap modulo 128 at the GRF ports, but the
        scoreboard compares without wrap.

@@ -127,9 +127,11 @@ free too. No descriptor is accepted while MBIST is pending or running, or while
 the partition is in reset. Response buffer space is reserved at acceptance, so a
 response can always be written and the partition does not stall response beats.
 ``eu_desc_ready`` is a register output. After a cycle in which it is high it stays
-high only while the partition is empty. Under load it is therefore high at most
-every other cycle, and a partition accepts at most one descriptor every two
-cycles, twice the 0.25 a cycle that full load needs. The slot and buffer checks
+high only if the partition was empty in that cycle, judged before a descriptor
+transferred at its edge, so an empty partition accepts two descriptors on
+consecutive cycles. Under load ready is high at most every other cycle, and a
+partition accepts at most one descriptor every two cycles, twice the 0.25 a cycle
+that full load needs. The slot and buffer checks
 keep room for two more descriptors, because a handshake may already be under way
 while ready is high. The entry check is not registered before ready and needs
 only one entry free after the current cycle, counting an entry freed in it, so an
@@ -207,9 +209,11 @@ second merges it with the tail of the beat before. A destination at a byte offse
 needs one more GRF write than it has beats. A pending tail is written alone
 when the next beat into the crossbar belongs to another entry.
 
-Latency is counted for each GRF write from the cycle in which the last beat that
-it carries is taken at the block's port (cycle 0). Without contention each write
-is accepted by the end of cycle 7.
+Latency is counted from the cycle in which a response's last beat is taken at the
+block's port (cycle 0), for the GRF writes that carry that beat. Without
+contention each of them is accepted by the end of cycle 7. The write that
+carries an earlier beat's tail has no such bound, because the tail waits for the
+next beat into the crossbar.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +264,10 @@ Each partition runs March C- on its 8 SRAMs at once, at the core clock, with two
 data backgrounds (all zeros and all ones, then ``64'h5555...`` and
 ``64'hAAAA...``). The elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
 down(r1,w0) and up(r0), which is 1,280 operations on each SRAM for both
-backgrounds. A start first blocks new descriptors. The engine starts when the
+backgrounds. The read and the write of an address go to the SRAM's separate
+ports in the same cycle, so the 12 passes take 768 cycles, and ``mbist_done``
+rises 774 core clock cycles after the cycle of the start pulse at the pin of an
+empty partition. A start first blocks new descriptors. The engine starts when the
 partition is empty (no slot, entry, response beat or buffered beat in use). It
 then owns the SRAMs through the wrappers' multiplexers, sets ``mbist_done`` at
 the end with a sticky fail bit per SRAM, and releases the partition to accept
@@ -309,7 +316,8 @@ partition, so two messages of one partition do not overlap on its ``out_data``.
 They take turns to pick first, alternating each cycle, and the other arbiter
 picks from the partitions left. Grants to one partition and destination come back
 in request order. A port thus carries one register a cycle while any partition
-has a request for it.
+has a request for it, provided the receiver's depth covers the credit loop given in
+the interface specification, section Sampler and L1 requests.
 
 Credits count register beats in an 8-bit counter for each port. The counters reset
 to 0, add one for each cycle in which the receiver's credit input is high, and are
@@ -360,11 +368,14 @@ MBIST control
 A write of ``START`` is queued in the register domain and raised as a request
 once the core domain's acknowledge, synchronized back, is low. The request crosses
 into the core domain by handshake, and the core side starts the engines of all
-partitions on a rising edge of the synchronized request. The core side's
-synchronizer and acknowledge register reset to 1. While the core domain is in
-reset the acknowledge therefore reads high, a new ``START`` stays queued, and it
-runs once the core domain leaves reset. A request that was already raised when the
-core reset came is taken as acknowledged and dropped. The 8 done bits and 64 fail
+partitions on a rising edge of the synchronized request. The core side takes the
+reset that leaves with the partition pins, so no start reaches a partition that is
+still in reset. Its request synchronizer is not reset. At the first edge of the
+core side's reset the acknowledge takes the synchronized request as it stands, so
+a request already raised is acknowledged and dropped. A request that rises later
+finds the acknowledge held low, stays raised through the reset, and starts the
+engines once the reset ends. The boundary at the ports is given in the
+interface specification, section Where requests meet. The 8 done bits and 64 fail
 bits are synchronized back into the register domain.
 
 Scan
