@@ -215,9 +215,11 @@ clock pin and the cluster's own clock driver adds to them. The setup and hold
 arcs carry the block's 5% on-chip variation. The clock to output and clock tree
 arcs do not, because the cluster derates those itself.
 
-``scan_mode`` and ``scan_en`` are held at 0 in the functional mode and have no
-arcs in the views. Shift and capture must be timed from the netlist and SPEF
-with their own SDC.
+The partition's views are written with ``scan_mode`` and ``scan_en`` left free,
+so they hold the setup and hold arcs of both pins and serve all three modes.
+The top's views hold the scan clocks, ``scan_mode`` and ``scan_en`` constant, as
+the functional mode does, and have no arcs for them. At the top, shift and
+capture must be timed from the netlist and SPEF with their own SDC.
 
 A timing model cannot hold ``set_max_delay -ignore_clock_latency``. The paths
 bounded that way are timed as ordinary paths in the views: ``partition_id`` of
