@@ -43,7 +43,7 @@ netlists and layout that it also lists still run at sign-off.
      - serious
      - Bypass of the response buffer when nothing older waits and the GRF port
        is free, first write in cycle 6 and tail in cycle 7. Latency is counted
-       for each write from its last beat.
+       from a response's last beat for the writes that carry it.
      - test=latency (``response_latency_cycles`` at most 7, 7 measured)
      - closed (bench)
    * - R3

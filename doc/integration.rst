@@ -112,7 +112,7 @@ with two data backgrounds on its 8 SRAMs once it is empty. The procedure is:
 1. Read ``STATUS`` until bit 8 is 1 (core domain out of reset).
 2. Write 1 to ``MBIST_CTRL``. New descriptors are refused from then on.
 3. Read ``MBIST_CTRL`` until bit 0 is 0, which shows that the core domain has taken
-   the start.
+   the start, or dropped it in a core reset.
 4. Read ``MBIST_STATUS`` until bits [7:0] are all 1. After an earlier run, first
    wait for them to read 0, because the cleared done bits reach the register
    domain through separate synchronizers.
@@ -123,8 +123,10 @@ A partition starts its test only when its messages in flight have completed, so
 the sampler and L1 must go on returning credits and responses until step 4 ends.
 The partitions accept descriptors again as soon as their test is done. A core
 reset during a run clears the results, and the start is not repeated after it. A
-start written while the core domain is in reset waits and runs once the core
-domain leaves reset.
+start written during a core reset waits and runs once the core domain leaves
+reset. The interface specification, section Where requests meet, gives the point
+after the fall of ``core_rst_n`` from which a start counts as written during the
+reset.
 
 Delivered views
 ===============
