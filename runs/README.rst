@@ -52,6 +52,7 @@ r26   partition release, PASS     +47.2   0     +13.4  \-       0     4,392     
 r26   top       release, FAIL     0       0     +3.1   \-       545   4,577      r26_clean_signoff.rst
 r27   partition sign-off, PASS     +47.2   0     +13.4  \-       0     4,392      r27_reset_repairs.rst
 r27   top       slack, electrical  0       0     +3.0   5 edges  0     4,476      r27_reset_repairs.rst
+r27   top       sign-off, OPEN     0       0     +3.0   \-       545   4,476      r27_reset_repairs.rst
 ===== ========= ================= ======= ===== ====== ======== ===== ========== ===============
 
 Hold is not judged before the clock tree, and DRC not before routing. From r14

@@ -88,7 +88,26 @@ The ECO's input pass buffered 458 inputs, against 39 in run r26, most of them
 ``l1_rsp_data`` and ``smp_rsp_data`` bits whose port registers were placed 30 to
 60 um from their pins. The cause was not traced.
 
-Not run on this layout: a clean ``make signoff``, the project's own scripts
-(flat timing, scan shift and capture, MBIST on the netlists, idle power, cell
-shares, scaled drop, capture spread, abstract check, integration tables) and
-the IR results and pictures in this folder, which remain those of run r26.
+The top's whole sign-off with ``--record`` on this layout first failed only
+``crossings``: the scan stitching by location put ``u_reg_file.scratch``
+registers at the ends of eight chains, whose paths to ``scan_out`` had no
+[[crossing]] entry. The register-domain entry for ``scan_out`` now lists them,
+with its reason unchanged, and the whole sign-off run again ended in SIGNOFF
+OPEN, 27 checks passed, open only ``ir`` and ``drc`` (the two ``tool:`` rows,
+with the same figures as run r26: VSS 2.61% at ``u_partition6``).
+
+The project's scripts run on this layout (not through ``make signoff``):
+
+::
+
+    scan-shift: PASS, 32 chains, 1485 to 1488 flops, 47544 in all (8 x 5297 + 5168), each shifts through in as many cycles
+    scan-capture: PASS, 47544 flops compared against D before the edge (final netlists)
+    mbist-netlist: PASS, 840 core cycles from the START write to the read of all 8 done bits, 64 of 64 fail bits clear
+    cell-shares: PASS, hold buffer area partition 7.18%, SLVT partition 1.37%, hold buffer area top 3.32%, SLVT top 1.84%, SLVT block 1.43%
+    scan clocks: PASS, capture arrivals at the 8 partition pins from 641.5 to 655.0 ps, spread 13.5 ps (limit 20 ps)
+    flat-clock: PASS, insertion 464.8 ps (at most 595), skew 44.2 ps (at most 100) over 47435 sinks
+    idle-power: PASS, idle 9.60% of full load at SS, 8.56% at TT (at most 15% at SS)
+
+Not run on this layout: a clean ``make signoff``, flat timing, throughput at 16
+and 48 entries, the scaled drop, the abstract check and the integration tables,
+and the IR results and pictures in this folder, which remain those of run r26.
