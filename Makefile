@@ -155,6 +155,19 @@ VIEW_LIBS_slow := $(SS_LIBS)
 VIEW_LIBS_typical := $(foreach vt,$(VTS),$(call corner_libs_of,$(vt),TT)) $(MACRO_LIB)
 VIEW_LIBS_fast := $(foreach vt,$(VTS),$(call corner_libs_of,$(vt),FF)) $(MACRO_LIB)
 VIEW_CORNERS := slow typical fast
+
+# the kit's clock gates disable the arc that passes the rising edge once SE is held high (scan_mode in shift and
+# capture), so every gated register would lose its clock. Timing in those modes reads copies without that arc's
+# condition.
+MENDED_LIBERTY := build/liberty
+mended_libs = $(foreach library,$(1),$(if $(findstring _SEQ_,$(library)),$(MENDED_LIBERTY)/$(notdir $(library)),$(library)))
+$(foreach corner,$(VIEW_CORNERS),$(eval MENDED_LIBS_$(corner) := $$(call mended_libs,$$(VIEW_LIBS_$(corner)))))
+MENDED_FILES := $(sort $(filter $(MENDED_LIBERTY)/%,$(foreach corner,$(VIEW_CORNERS),$(MENDED_LIBS_$(corner)))))
+
+$(MENDED_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	@perl -0777 -pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@
+	@! cmp -s $< $@ || { rm $@; echo "error: no clock gate arc to mend in $<"; exit 1; }
 PARTITION_VIEWS := build/sgw_partition/views
 PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/sgw_partition.lef $(VIEW_CORNERS:%=$(PARTITION_VIEWS)/sgw_partition_%.lib)
 VIEW_CMD = FLOW_HOME=$(FLOW_HOME) VIEW_SDC=$(PARTITION_SDC) $(ROUTER_CMD) flow/sgw_partition/views.tcl

@@ -73,14 +73,21 @@ final-top: eco-top
 	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_FINAL)/final.gds
 	cp build/sgw/synth/sgw.v build/sgw/synth/synth.v
 
-# views of the routed top for the cluster: LEF abstract and Liberty at each corner, every corner in a session of its
-# own, with the partitions by their views at that corner and the top's wires from sign-off's extractor, as for the
-# partition
+# views of the routed top for the cluster: LEF abstract and Liberty for each mode at each corner, every view in a
+# session of its own, with the partitions by their views at that corner and the top's wires from sign-off's
+# extractor, as for the partition. Each mode's view is written from that mode's SDC: the functional one
+# (sgw_CORNER.lib) holds the scan clocks, scan_mode and scan_en constant, those of shift and capture
+# (sgw_MODE_CORNER.lib) define the scan clocks and time scan_en where the mode does. The test modes hold scan_mode
+# high, so their views read the libraries with the clock gates' arc mended.
 TOP_VIEWS := build/sgw/views
-TOP_VIEW_FILES := $(TOP_VIEWS)/sgw.lef $(VIEW_CORNERS:%=$(TOP_VIEWS)/sgw_%.lib)
+TOP_VIEW_MODES := func shift capture
+top_view_name = sgw_$(if $(filter func,$(1)),,$(1)_)$(2)
+TOP_VIEW_LIBS := $(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(TOP_VIEWS)/$(call top_view_name,$(mode),$(corner)).lib))
+TOP_VIEW_FILES := $(TOP_VIEWS)/sgw.lef $(TOP_VIEW_LIBS)
 TOP_VIEW_SPEF := $(TOP_VIEWS)/sgw.spef
-TOP_VIEW_CMD = FLOW_HOME=$(FLOW_HOME) VIEW_SDC=$(TOP_SDC) VIEW_DB=$(TOP_FINAL_RESULTS)/6_final.odb \
-  $(ROUTER_CMD) flow/sgw/views.tcl
+TOP_VIEW_CMD = FLOW_HOME=$(FLOW_HOME) VIEW_DB=$(TOP_FINAL_RESULTS)/6_final.odb $(ROUTER_CMD) flow/sgw/views.tcl
+top_view_cell_libs = $(if $(filter func,$(1)),$(VIEW_LIBS_$(2)),$(MENDED_LIBS_$(2)))
 
 build/sgw/views.sha: $(TOP_FINAL_RESULTS)/6_final.odb $(PARTITION_VIEW_FILES) FORCE
 	$(call stamp,$@,$(TOP_FINAL_RESULTS)/6_final.odb $(PARTITION_VIEW_FILES) flow/sgw/views.tcl $(VIEW_EXTRACTION_FILES) \
@@ -96,15 +103,21 @@ $(TOP_VIEW_SPEF): build/sgw/views.sha
 $(TOP_VIEWS)/sgw.lef: build/sgw/views.sha
 	@mkdir -p $(@D)
 	@echo "LEF abstract of sgw, log in $(@D)/lef.log"
-	@VIEW_LIBS='$(VIEW_LIBS_slow) $(PARTITION_VIEWS)/sgw_partition_slow.lib' VIEW_LEF=$@ $(TOP_VIEW_CMD) > $(@D)/lef.log 2>&1 \
+	@VIEW_SDC=$(TOP_SDC) VIEW_LIBS='$(VIEW_LIBS_slow) $(PARTITION_VIEWS)/sgw_partition_slow.lib' VIEW_LEF=$@ \
+	  $(TOP_VIEW_CMD) > $(@D)/lef.log 2>&1 \
 	  || { tail -20 $(@D)/lef.log; exit 1; }
 
-$(TOP_VIEWS)/sgw_%.lib: build/sgw/views.sha $(TOP_VIEW_SPEF)
-	@mkdir -p $(@D)
-	@echo "$* timing view of sgw, log in $(@D)/$*.log"
-	@VIEW_SPEF=$(TOP_VIEW_SPEF) VIEW_CORNER=$* VIEW_LIB=$@ \
-	  VIEW_LIBS='$(VIEW_LIBS_$*) $(PARTITION_VIEWS)/sgw_partition_$*.lib' $(TOP_VIEW_CMD) > $(@D)/$*.log 2>&1 \
-	  || { tail -20 $(@D)/$*.log; exit 1; }
+# $(1) mode, $(2) corner
+define top_view_lib
+$(TOP_VIEWS)/$(call top_view_name,$(1),$(2)).lib: build/sgw/views.sha $(TOP_VIEW_SPEF) $(filter $(MENDED_LIBERTY)/%,\
+  $(call top_view_cell_libs,$(1),$(2)))
+	@mkdir -p $$(@D)
+	@echo "$(1) timing view of sgw at $(2), log in $$(@D)/$(1)_$(2).log"
+	@VIEW_SDC=constraints/sgw_$(1).sdc VIEW_SPEF=$(TOP_VIEW_SPEF) VIEW_NAME=$(call top_view_name,$(1),$(2)) VIEW_LIB=$$@ \
+	  VIEW_LIBS='$(call top_view_cell_libs,$(1),$(2)) $(PARTITION_VIEWS)/sgw_partition_$(2).lib' $(TOP_VIEW_CMD) \
+	  > $$(@D)/$(1)_$(2).log 2>&1 || { tail -20 $$(@D)/$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_view_lib,$(mode),$(corner)))))
 
 .PHONY: views-top
 views-top: $(TOP_VIEW_FILES)

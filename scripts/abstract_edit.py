@@ -3,7 +3,7 @@ import re
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("kind", choices=["lib-scale", "lef-move", "lef-remove"])
+parser.add_argument("kind", choices=["lib-scale", "lib-unclock", "lef-move", "lef-remove"])
 parser.add_argument("--input", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--pin", required=True)
@@ -31,6 +31,17 @@ if arguments.kind == "lib-scale":
         sys.exit("error: pin %s has no delay table" % arguments.pin)
     text = text.replace(block, edited)
     print("%s: %d delay tables of %s scaled by %g" % (arguments.out, count, arguments.pin, arguments.factor))
+elif arguments.kind == "lib-unclock":
+    # the pin without its timing groups, as in a view written with the pin held constant
+    match = re.search(r'\n    pin\("%s"\) \{.*?\n    \}\n' % pin, text, re.S)
+    if not match:
+        sys.exit("error: no pin %s in %s" % (arguments.pin, arguments.input))
+    block = match.group(0)
+    edited, count = re.subn(r"\n      timing\(\) \{.*?\n      \}(?=\n)", "", block, flags=re.S)
+    if count == 0:
+        sys.exit("error: pin %s has no timing group" % arguments.pin)
+    text = text.replace(block, edited)
+    print("%s: %d timing groups of %s removed" % (arguments.out, count, arguments.pin))
 else:
     match = re.search(r"\n  PIN %s\n.*?\n  END %s\n" % (pin, pin), text, re.S)
     if not match:

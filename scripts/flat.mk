@@ -29,18 +29,10 @@ FLAT_TOP_SPEF_fast ?= $(call flat_spef_$(call flat_from,sgw),sgw,fast)
 FLAT_PARTITION_SPEF_slow ?= $(call flat_spef_$(call flat_from,sgw_partition),sgw_partition,slow)
 FLAT_PARTITION_SPEF_fast ?= $(call flat_spef_$(call flat_from,sgw_partition),sgw_partition,fast)
 
-# the kit's clock gates disable the arc that passes the rising edge once SE is held high (scan_mode in shift and
-# capture), so every gated register would lose its clock. The timer reads copies without that arc's condition.
-FLAT_LIBERTY := $(FLAT_WORK)/liberty
-flat_mended = $(foreach library,$(1),$(if $(findstring _SEQ_,$(library)),$(FLAT_LIBERTY)/$(notdir $(library)),$(library)))
-FLAT_LIBS_slow := $(call flat_mended,$(SS_LIBS))
-FLAT_LIBS_fast := $(call flat_mended,$(VIEW_LIBS_fast))
-FLAT_MENDED := $(sort $(filter $(FLAT_LIBERTY)/%,$(FLAT_LIBS_slow) $(FLAT_LIBS_fast)))
-
-$(FLAT_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
-	@mkdir -p $(@D)
-	@perl -0777 -pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@
-	@! cmp -s $< $@ || { rm $@; echo "error: no clock gate arc to mend in $<"; exit 1; }
+# the cell libraries with the clock gates' arc mended (see the view libraries in the Makefile)
+FLAT_LIBS_slow := $(MENDED_LIBS_slow)
+FLAT_LIBS_fast := $(MENDED_LIBS_fast)
+FLAT_MENDED := $(MENDED_FILES)
 
 # one timer session: $(1) script, $(2) mode, $(3) corner, $(4) folder, $(5) overlays, $(6) top netlist
 FLAT_STA = mkdir -p $(4) && rm -f $(4)/*.rpt $(4)/status && { status=0; \

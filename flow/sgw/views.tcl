@@ -8,14 +8,14 @@ set ::timing_views 1
 read_sdc $::env(VIEW_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
-
-# the partitions by their views at this corner, the top's wires from its extraction
+# the partitions by their views at this corner, the top's wires from its extraction, the view named for its mode and
+# corner
 if {[info exists ::env(VIEW_LIB)]} {
   set_propagated_clock [all_clocks]
   read_spef $::env(VIEW_SPEF)
   set_clock_latency -source 0 [all_clocks]
   report_clock_latency
-  write_timing_model -library_name sgw_$::env(VIEW_CORNER) $::env(VIEW_LIB)
+  write_timing_model -library_name $::env(VIEW_NAME) $::env(VIEW_LIB)
 }
 
 if {[info exists ::env(VIEW_LEF)]} {
