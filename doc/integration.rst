@@ -145,8 +145,8 @@ folder for ``sgw``, one for ``sgw_partition`` and one for the IR results
      - abstract of ``sgw`` for the cluster, and of ``sgw_partition`` as used in
        the top
    * - Liberty
-     - timing model of each level at the slow, typical and fast corners, in the
-       functional mode
+     - timing model of each level at the slow, typical and fast corners: the
+       top's for each of the three modes, the partition's one for all modes
    * - netlist
      - Verilog of both levels, with the scan chains stitched
    * - SPEF
@@ -180,18 +180,21 @@ Corners
    * - slow
      - ASAP7 SS
      - 0.63 V, 100 C
-     - ``sgw_slow.lib``, ``sgw_slow.spef``
+     - ``sgw_slow.lib``, ``sgw_shift_slow.lib``, ``sgw_capture_slow.lib``,
+       ``sgw_slow.spef``
    * - typical
      - ASAP7 TT
      - 0.70 V, 25 C
-     - ``sgw_typical.lib``, ``sgw_typical.spef``
+     - ``sgw_typical.lib``, ``sgw_shift_typical.lib``, ``sgw_capture_typical.lib``,
+       ``sgw_typical.spef``
    * - fast
      - ASAP7 FF
      - 0.77 V, 0 C
-     - ``sgw_fast.lib``, ``sgw_fast.spef``
+     - ``sgw_fast.lib``, ``sgw_shift_fast.lib``, ``sgw_capture_fast.lib``,
+       ``sgw_fast.spef``
 
 The partition's files follow the same pattern (``sgw_partition_slow.lib`` and
-so on). ASAP7 has one set of extraction rules, so the three SPEF files of a
+so on), with one Liberty view a corner for all three modes. ASAP7 has one set of extraction rules, so the three SPEF files of a
 level hold the same extraction of the routed layout, and the corners differ in
 the cell libraries only.
 
@@ -211,21 +214,29 @@ extraction reads the partition's clock tree about 2% heavier, and a view
 written from it read the partition's scan outputs 5 ps later at SS than flat
 timing does. The top's views read the partitions by their views at the same
 corner. The views are written
-from the functional SDC with ``timing_views`` set, which leaves the driving
-cells off the clock ports, so the clock tree arcs of the model start at the
+with ``timing_views`` set, which leaves the driving cells off the clock ports, so the clock tree arcs of the model start at the
 clock pin and the cluster's own clock driver adds to them. The setup and hold
 arcs carry the block's 5% on-chip variation. The clock to output and clock tree
 arcs do not, because the cluster derates those itself.
 
-The partition's views are written with ``scan_mode`` and ``scan_en`` left free,
-so they hold the setup and hold arcs of both pins and serve all three modes.
-The top's views hold the scan clocks, ``scan_mode`` and ``scan_en`` constant, as
-the functional mode does, and have no arcs for them. At the top, shift and
-capture must be timed from the netlist and SPEF with their own SDC.
+The partition's views are written from its functional SDC with ``scan_mode``
+and ``scan_en`` left free, so they hold the setup and hold arcs of both pins
+and serve all three modes. The top has a view for each mode at each corner,
+written from that mode's SDC: ``sgw_CORNER.lib`` for the functional mode, and
+``sgw_shift_CORNER.lib`` and ``sgw_capture_CORNER.lib`` for the test modes. A
+pin that a mode holds constant has no arc in that mode's view: the functional
+view has none for the scan clocks, ``scan_mode`` and ``scan_en``; the shift view
+has the scan clocks' arcs and none for ``scan_mode``, ``scan_en`` and the two
+resets; the capture view has the scan clocks' arcs and the setup and hold arcs
+of ``scan_en`` and the resets. The cluster times each mode with that mode's
+view and SDC. The kit's clock gates pass no rising edge once SE is held high,
+so the test-mode views are written with the libraries' clock gate arc mended,
+as flat timing reads them.
 
 A timing model cannot hold ``set_max_delay -ignore_clock_latency``. The paths
 bounded that way are timed as ordinary paths in the views: ``partition_id`` of
-the partition, and ``core_rst_n``, ``reg_rst_n`` and ``scan_out`` of the top.
+the partition in every mode, and ``core_rst_n``, ``reg_rst_n`` and
+``scan_out`` of the top in the functional mode.
 For these ports the cluster must use the bounds of the SDC, not the view, and
 the checks below leave them out.
 
@@ -248,12 +259,12 @@ Abstract checks
      - Compared
      - Bad view
    * - ``abstract-timing``
-     - each Liberty view at each corner, in the functional mode, against the
-       level's own timing from its routed netlist and SPEF: worst setup and
-       hold slack through every port, with the SDC that the views are written
-       from
+     - each Liberty view at each corner, in each of the three modes, against
+       the level's own timing from its routed netlist and SPEF: worst setup
+       and hold slack through every port, with the mode's SDC
      - the partition's slow view with the clock to output arcs of
-       ``eu_desc_ready`` 10% faster
+       ``eu_desc_ready`` 10% faster (functional mode); the same view without
+       the setup and hold arcs of ``scan_en`` (capture)
    * - ``abstract-lef``
      - each LEF against its GDS: outline, pin names against the labels, pin
        layers and shapes against the pin shapes, and every drawn metal inside
@@ -261,8 +272,8 @@ Abstract checks
      - the partition's LEF with ``busy`` moved by 0.5 um and ``eu_sb_busy``
        left out
    * - ``abstract-flat``
-     - the top with the partitions by their views against flat timing, in the
-       functional mode at SS and FF: worst setup and hold slack per group of
+     - the top with the partitions by their views against flat timing, in
+       each of the three modes at SS and FF: worst setup and hold slack per group of
        partition pins and per group of top ports
      - the partitions by their fast view at SS
 
@@ -278,36 +289,61 @@ view costs margin but hides no miss, and may differ by twice as much.
 A view lumps the wires that hang on an input pin inside the block into the
 pin's capacitance and times the block from the pin, so it holds only where the
 input's first cell lies near its pin. At the top, each input whose loads lay
-over 20 um from its pin got a buffer at the pin in the ECO stage (39 inputs,
-among them 29 ``scan_in`` bits); every top input's farthest load now lies
-within 20 um of its pin. In the partition, the inputs whose first cell lies
+over 20 um from its pin got a buffer at the pin in the ECO stage (458 inputs
+in the layout of run r28, most of them ``l1_rsp_data`` and ``smp_rsp_data``
+bits); every top input's farthest load now lies within 20 um of its pin. In the partition, the inputs whose first cell lies
 40 um or more from the pin read up to 4.8 ps optimistic, where every other
 input reads at most 0.9 ps optimistic.
 
-The differences below are from ``make abstract-check`` in run r26, on the
-layouts of commit 2eb7a75, as the view's slack less the reference's, where a
-positive figure means an optimistic view. Every part passes.
+The differences below are from ``make abstract-check`` of commit f3060c3 on
+the layouts of run r28 (partition DEF 93c0deda32a5, top DEF bebd006690fb), as
+the view's slack less the reference's, where a positive figure means an
+optimistic view. Every part passes except the top's slow views: in every mode
+they read the hold slack of ``l1_rsp_valid`` 13.3 ps and of ``smp_rsp_valid``
+10.3 ps below the top's own timing, against 10 ps allowed. On that path the
+router, which writes the views, takes the state-dependent arcs of one gate
+whose two inputs share a net (OA331x1, A2 and A3) at their fastest, 33.7 ps,
+where the timer that the check and sign-off use takes 47.5 ps. The views are
+pessimistic there and hide no hold miss, and the flat comparison of the same
+paths passes.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 26 27 27
 
    * - Part
-     - Level and corners
+     - Level, modes and corners
      - Largest setup difference
      - Largest hold difference
    * - ``abstract-timing``
-     - ``sgw_partition``, slow, typical, fast
+     - ``sgw_partition``, each mode, slow, typical, fast
      - -4.6, -5.0, -4.3 ps
      - -5.5, +4.8, +4.1 ps
    * - ``abstract-timing``
-     - ``sgw``, slow, typical, fast
-     - -1.0, -0.9, -0.7 ps
-     - +0.7, +0.7, +0.5 ps
+     - ``sgw``, func, slow, typical, fast
+     - -1.8, -0.9, -0.7 ps
+     - -13.3 (fails), -8.3, -4.8 ps
+   * - ``abstract-timing``
+     - ``sgw``, shift and capture, slow, typical, fast
+     - -1.9, -1.5, -1.1 ps
+     - -13.3 (fails), -8.3, -4.8 ps
    * - ``abstract-flat``
-     - ``sgw``, SS, FF
-     - -2.1, -1.2 ps
-     - +2.2, +1.6 ps
+     - ``sgw``, func, SS, FF
+     - -2.4, -1.9 ps
+     - +1.2, +2.4 ps
+   * - ``abstract-flat``
+     - ``sgw``, shift, SS, FF
+     - -1.9, -1.2 ps
+     - +1.2, +0.9 ps
+   * - ``abstract-flat``
+     - ``sgw``, capture, SS, FF
+     - -2.4, -1.6 ps
+     - +1.2, +3.5 ps
+
+The partition's one view a corner gives the same differences in all three
+modes. ``make abstract-check-bad`` fails each bad view as it must, the
+partition's view without the ``scan_en`` arcs in capture with ``scan_en setup:
+view INF, block 1600.989380`` (the slack in ps).
 
 ``abstract-lef`` found both LEF abstracts equal to their GDS, with 1,288 pins
 on the partition and 6,537 on the top.
