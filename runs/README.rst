@@ -52,7 +52,9 @@ r26   partition release, PASS     +47.2   0     +13.4  \-       0     4,392     
 r26   top       release, FAIL     0       0     +3.1   \-       545   4,577      r26_clean_signoff.rst
 r27   partition sign-off, PASS     +47.2   0     +13.4  \-       0     4,392      r27_reset_repairs.rst
 r27   top       slack, electrical  0       0     +3.0   5 edges  0     4,476      r27_reset_repairs.rst
-r27   top       sign-off, OPEN     0       0     +3.0   \-       545   4,476      r27_reset_repairs.rst
+r27   top       sign-off, OPEN     0       0     +3.0   \-       683   4,476      r27_reset_repairs.rst
+r28   partition sign-off, PASS     +47.2   0     +13.4  \-       0     4,392      r28_clean_signoff.rst
+r28   top       sign-off, OPEN     0       0     +3.0   \-       683   4,476      r28_clean_signoff.rst
 ===== ========= ================= ======= ===== ====== ======== ===== ========== ===============
 
 Hold is not judged before the clock tree, and DRC not before routing. From r14
@@ -74,6 +76,7 @@ r19   commit 81a1c8d         +37.9   +240.7  +312.7  +713.5  +9.0    +1261.7
 r22   commit 7b4f05d         +38.0   +240.1  +311.9  +713.0  +11.9   +1262.3
 r25   commit a47c509         +37.8   +239.6  +295.8  +736.2  +205.6  +1352.5
 r26   commit 2eb7a75         +39.8   +228.5  +295.2  +735.6  +202.6  +1350.1
+r28   commit 6a7108e         +16.2   +220.6  +296.7  +683.9  +280.0  +1408.8
 ===== ====================== ======= ======= ======= ======= ======= =======
 
 Pictures
@@ -84,5 +87,6 @@ by ``make place-top`` and ``make picture-partition`` and reduced to 1,200
 pixels. ``sgw_final.png`` and ``sgw_partition_final.png`` are the routed layouts
 that sign-off reads, supply straps hidden and the partitions in the top by
 their LEF abstract, drawn by ``make pictures-final`` (copies in
-``build/pictures``), from the layouts of commit 2eb7a75 in the working tree.
+``build/pictures``), from the layouts of run r28 (commit f3060c3 in the clean
+checkout of that run).
 All four are generated files.
