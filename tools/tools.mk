@@ -21,6 +21,8 @@ EQUIV_CMD = $(EQCHECK) --config
 ORFS_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 ROUTER_CMD = $(LAYPNR) -no_init -threads $(THREADS) -exit
+# the router's own settings for the sessions that write the top's timing views
+VIEW_TIMER_HOOK := tools/hooks/views_timer.tcl
 
 # simulation
 POPPY_CMD = $(POPPY) sim
