@@ -78,7 +78,8 @@ final-top: eco-top
 # extractor, as for the partition. Each mode's view is written from that mode's SDC: the functional one
 # (sgw_CORNER.lib) holds the scan clocks, scan_mode and scan_en constant, those of shift and capture
 # (sgw_MODE_CORNER.lib) define the scan clocks and time scan_en where the mode does. The test modes hold scan_mode
-# high, so their views read the libraries with the clock gates' arc mended.
+# high, so their views read the libraries with the clock gates' arc mended. Each view's session times every input of a
+# gate on its own, as sign-off's timer does (the router's setting in VIEW_TIMER_HOOK).
 TOP_VIEWS := build/sgw/views
 TOP_VIEW_MODES := func shift capture
 top_view_name = sgw_$(if $(filter func,$(1)),,$(1)_)$(2)
@@ -86,11 +87,12 @@ TOP_VIEW_LIBS := $(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,$(VIEW_CORNER
   $(TOP_VIEWS)/$(call top_view_name,$(mode),$(corner)).lib))
 TOP_VIEW_FILES := $(TOP_VIEWS)/sgw.lef $(TOP_VIEW_LIBS)
 TOP_VIEW_SPEF := $(TOP_VIEWS)/sgw.spef
-TOP_VIEW_CMD = FLOW_HOME=$(FLOW_HOME) VIEW_DB=$(TOP_FINAL_RESULTS)/6_final.odb $(ROUTER_CMD) flow/sgw/views.tcl
+TOP_VIEW_CMD = FLOW_HOME=$(FLOW_HOME) VIEW_DB=$(TOP_FINAL_RESULTS)/6_final.odb VIEW_TIMER_HOOK=$(VIEW_TIMER_HOOK) \
+  $(ROUTER_CMD) flow/sgw/views.tcl
 top_view_cell_libs = $(if $(filter func,$(1)),$(VIEW_LIBS_$(2)),$(MENDED_LIBS_$(2)))
 
 build/sgw/views.sha: $(TOP_FINAL_RESULTS)/6_final.odb $(PARTITION_VIEW_FILES) FORCE
-	$(call stamp,$@,$(TOP_FINAL_RESULTS)/6_final.odb $(PARTITION_VIEW_FILES) flow/sgw/views.tcl $(VIEW_EXTRACTION_FILES) \
+	$(call stamp,$@,$(TOP_FINAL_RESULTS)/6_final.odb $(PARTITION_VIEW_FILES) flow/sgw/views.tcl $(VIEW_TIMER_HOOK) $(VIEW_EXTRACTION_FILES) \
 	  $(TOP_CONSTRAINTS),$(VIEW_CORNERS))
 
 $(TOP_VIEW_SPEF): build/sgw/views.sha

@@ -1,3 +1,8 @@
+# the router's own settings for these sessions, where the make include names them
+if {[info exists ::env(VIEW_TIMER_HOOK)] && $::env(VIEW_TIMER_HOOK) ne ""} {
+  source $::env(VIEW_TIMER_HOOK)
+}
+
 foreach library $::env(VIEW_LIBS) {
   read_liberty $library
 }
