@@ -207,7 +207,7 @@ each metal layer that the level uses (M1 to M6 for the partition, M1 to M9 for
 the top).
 
 The Liberty view of each level is a timing model of the routed layout with its
-extracted wires, written by the router one corner a session. The wires are
+extracted wires, written by the router one view a session. The wires are
 extracted by OpenROAD's extractor with the kit's rules, as sign-off extracts
 them, and the delivered SPEF files are that extraction. The router's own
 extraction reads the partition's clock tree about 2% heavier, and a view
@@ -295,17 +295,19 @@ bits); every top input's farthest load now lies within 20 um of its pin. In the 
 40 um or more from the pin read up to 4.8 ps optimistic, where every other
 input reads at most 0.9 ps optimistic.
 
-The differences below are from ``make abstract-check`` of commit f3060c3 on
-the layouts of run r28 (partition DEF 93c0deda32a5, top DEF bebd006690fb), as
+The differences below are from ``make abstract-check`` on the layouts of run
+r28, its timing part at commit bb7197a and its flat part at commit f3060c3
+(the flat part does not read the top's views) (partition DEF 93c0deda32a5, top DEF bebd006690fb), as
 the view's slack less the reference's, where a positive figure means an
-optimistic view. Every part passes except the top's slow views: in every mode
-they read the hold slack of ``l1_rsp_valid`` 13.3 ps and of ``smp_rsp_valid``
-10.3 ps below the top's own timing, against 10 ps allowed. On that path the
-router, which writes the views, takes the state-dependent arcs of one gate
-whose two inputs share a net (OA331x1, A2 and A3) at their fastest, 33.7 ps,
-where the timer that the check and sign-off use takes 47.5 ps. The views are
-pessimistic there and hide no hold miss, and the flat comparison of the same
-paths passes.
+optimistic view. Every part passes.
+
+The router, which writes the views, times the inputs of one gate that carry one
+signal as switching together by default, where sign-off's timer times each
+input on its own. The top's views are written with each input on its own: with
+the router's default the slow views read the hold slack of ``l1_rsp_valid``
+13.3 ps and of ``smp_rsp_valid`` 10.3 ps below the top's own timing, through an
+OA331x1 whose A2 and A3 share a net (commit f3060c3). The partition's views keep
+the router's default and pass.
 
 .. list-table::
    :header-rows: 1
@@ -321,12 +323,12 @@ paths passes.
      - -5.5, +4.8, +4.1 ps
    * - ``abstract-timing``
      - ``sgw``, func, slow, typical, fast
-     - -1.8, -0.9, -0.7 ps
-     - -13.3 (fails), -8.3, -4.8 ps
+     - -1.1, -0.9, -0.7 ps
+     - +0.9, +0.8, +0.8 ps
    * - ``abstract-timing``
      - ``sgw``, shift and capture, slow, typical, fast
-     - -1.9, -1.5, -1.1 ps
-     - -13.3 (fails), -8.3, -4.8 ps
+     - -1.8, -1.5, -1.1 ps
+     - -1.0, +0.8, +0.8 ps
    * - ``abstract-flat``
      - ``sgw``, func, SS, FF
      - -2.4, -1.9 ps
