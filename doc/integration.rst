@@ -296,9 +296,8 @@ bits); every top input's farthest load now lies within 20 um of its pin. In the 
 input reads at most 0.9 ps optimistic.
 
 The differences below are from ``make abstract-check`` on the layouts of run
-r28 (partition DEF 93c0deda32a5, top DEF bebd006690fb), its timing part at
-commit bb7197a and its flat part, which does not read the top's views, at
-commit f3060c3. Each is the view's slack less the reference's, where a positive figure means an
+r28 (partition DEF 93c0deda32a5, top DEF bebd006690fb) at commit bb7197a, in
+the ``make signoff`` of run r28b. Each is the view's slack less the reference's, where a positive figure means an
 optimistic view. Every part passes.
 
 The router, which writes the views, times the inputs of one gate that carry one

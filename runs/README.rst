@@ -55,6 +55,8 @@ r27   top       slack, electrical  0       0     +3.0   5 edges  0     4,476    
 r27   top       sign-off, OPEN     0       0     +3.0   \-       683   4,476      r27_reset_repairs.rst
 r28   partition sign-off, PASS     +47.2   0     +13.4  \-       0     4,392      r28_clean_signoff.rst
 r28   top       sign-off, OPEN     0       0     +3.0   \-       683   4,476      r28_clean_signoff.rst
+r28b  partition sign-off, PASS     +47.2   0     +13.4  \-       0     4,392      r28_clean_signoff.rst
+r28b  top       sign-off, OPEN     0       0     +3.0   \-       683   4,476      r28_clean_signoff.rst
 ===== ========= ================= ======= ===== ====== ======== ===== ========== ===============
 
 Hold is not judged before the clock tree, and DRC not before routing. From r14

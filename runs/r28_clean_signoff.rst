@@ -108,8 +108,16 @@ A2 to Y arcs at their fastest, 33.7 ps before derating, and the timer takes
 47.5 ps, so the view reads the path 13.3 ps shorter and the hold slack that much
 lower. The view is pessimistic and hides no hold miss. As a trial, a view of the
 same session written by the open timer's own model writer read up to 49 ps
-optimistic at most ports and is not used. The miss stays listed as
-``abstract_view_hold`` in ``signoff/pending``.
+optimistic at most ports and is not used.
+
+The router's timer has a setting for this: by default it times inputs of one
+gate that carry one signal as switching together, while sign-off's timer has no
+such model and times each input on its own. With the setting off in the
+sessions that write the top's views (commits b567491 and bb7197a), the slow
+func view read every port within +0.9 and -1.1 ps of the top's own timing, and
+``make abstract-timing`` passed for both levels in all three modes at every
+corner on this layout. The partition's views keep the default: they feed the
+top's layout, so changing them is a layout change, and they pass the check.
 
 Results
 -------
@@ -133,3 +141,27 @@ The IR results in ``ir/``, the pictures and the hand-off views of this folder
 are from this build. ``make handoff`` now gathers the top's nine Liberty views
 (three modes at three corners). The placed pictures (``sgw_place.png``) remain
 those of run r26.
+
+Run r28b
+--------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=10`` again in the same checkout and
+build, brought to commit bb7197a. The content stamps of the Makefile includes
+and the top's ECO stamp had changed, so synthesis of both levels and the top's
+ECO ran again; the other flow stages were up to date. The ECO gave the same
+routed DEF (bebd006690fb), and both sign-offs ended as in run r28:
+
+::
+
+    SIGNOFF PASS sgw_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN sgw (not signed off): 26 passed; open: ir, drc; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    abstract-timing: PASS, sgw_partition sgw in func shift capture at slow typical fast
+    abstract-flat: PASS, func shift capture at slow fast
+    abstract-check: PASS
+    integration-tables-check: PASS, doc/integration_tables.rst matches the build
+    make signoff: PASS
+
+Every other project script printed the figures of run r28. ``make signoff``
+passes with the top's sign-off OPEN because the command exits 0 when every
+failed item is on the pending list; the block stays unsigned until those two
+``tool:`` rows close.
