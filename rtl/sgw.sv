@@ -186,6 +186,7 @@ module sgw
   logic                                  core_rst;
   logic                                  spine_rst;
   logic                                  reg_rst;
+  logic                                  reg_rst_core;
   logic                                  outbound_enable;
   logic                                  response_enable;
   logic                                  spine_in_flight;
@@ -270,6 +271,13 @@ module sgw
     .rst_n_raw (reg_rst_n),
     .scan_mode (scan_mode),
     .rst       (reg_rst)
+  );
+
+  sgw_reset_sync u_reg_reset_core_sync (
+    .clk       (core_clock),
+    .rst_n_raw (reg_rst_n),
+    .scan_mode (scan_mode),
+    .rst       (reg_rst_core)
   );
 
   sgw_reset_fanout u_reset_fanout (
@@ -369,6 +377,7 @@ module sgw
     .core_rst      (spine_rst),
     .reg_clk       (reg_clock),
     .reg_rst       (reg_rst),
+    .reg_rst_core  (reg_rst_core),
     .start_write   (mbist_start_write),
     .start_pending (mbist_start_pending),
     .done          (mbist_done_sync),

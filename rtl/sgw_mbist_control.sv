@@ -5,6 +5,7 @@ module sgw_mbist_control
   input  logic                             core_rst,
   input  logic                             reg_clk,
   input  logic                             reg_rst,
+  input  logic                             reg_rst_core,
 
   input  logic                             start_write,
   output logic                             start_pending,
@@ -51,10 +52,12 @@ module sgw_mbist_control
   assign start_pending = start_queued || start_request;
 
   // rising edge on the core clock. the synchronizer is not reset with the core domain, so a request
-  // raised during a core reset is seen there and run after the release
+  // raised during a core reset is seen there and run after the release. it is held clear while reg_rst_n
+  // is low, as seen on the core clock, because until the register domain's reset has acted its flops hold
+  // power-up values that can raise the request
   sgw_sync u_request_sync (
     .clk (core_clk),
-    .rst (1'b0),
+    .rst (reg_rst_core),
     .d   (start_request),
     .q   (request_sync)
   );
