@@ -6,7 +6,7 @@ Before design work the plan was checked by reviewers who had no part in it and h
 only the requirements and the plan. They worked concrete cases through it by
 reading and arithmetic, recomputed its budgets, and reported only faults that they
 could show with a failing case. The plan was fixed for each fault. Later changes to
-the architecture get the same review, and rows S1 to S6 come from the review of
+the architecture get the same review, and rows S1 to S7 come from the review of
 those changes. A row is open until the run that covers it passes, and a fix that
 is only a rule of the specification is marked specified. A row marked closed
 (bench) is covered by testbench runs on the RTL that pass, and the checks on
@@ -245,11 +245,22 @@ netlists and layout that it also lists still run at sign-off.
      - serious
      - A start blocks new descriptors and the engine waits until the partition
        is empty. The core side starts on a rising edge of the synchronized
-       request, and its synchronizer and acknowledge reset to 1, so a request
-       raised before a core reset is dropped. A start written during the reset
-       waits in the register domain and runs after it.
+       request, and at the first edge of its reset the acknowledge takes the
+       request as it stands, so a request raised before a core reset is
+       dropped. A start written during the reset waits in the register domain
+       and runs after it.
      - test=mbist (start with messages queued, and with responses
        outstanding), test=core_reset (start written just before a core reset
        with traffic running: no message is corrupted, and MBIST runs whole or
        not at all)
+     - closed (bench)
+   * - S7
+     - At power-up the register domain's flops keep random values until its
+       synchronous reset acts at the 3rd ``reg_clk`` edge after ``reg_rst_n``
+       falls. A core domain released before then takes a request raised by
+       them for a ``START``, and every partition runs MBIST.
+     - serious
+     - The core side holds its request synchronizer clear while ``reg_rst_n``
+       is low, through a reset synchronizer of ``reg_rst_n`` on ``core_clk``.
+     - test=power_up (random start states, the core domain released first)
      - closed (bench)

@@ -662,7 +662,10 @@ reset synchronizers reset synchronously.
        raised before the reset takes hold (section Where requests meet)
      - the register file (``SCRATCH`` keeps its value)
    * - ``reg_rst_n``
-     - the registers and the register domain's synchronizers
+     - the registers and the register domain's synchronizers, and a ``START``
+       that the core domain has not taken. No ``START`` is taken while
+       ``reg_rst_n`` is low, so none runs after power-up, whichever reset is
+       released first.
      - all traffic, an MBIST run that the core domain has taken, the drop count
        and the MBIST results. ``DROP_COUNT``, ``MBIST_STATUS`` and the fail
        registers read them again once the synchronizers have caught up.
@@ -710,6 +713,7 @@ Integration rules
 -----------------
 
 * A reset must be held for at least 16 cycles of its domain's clock.
+* Both resets must be asserted at power-up. They may be released in either order.
 * ``core_rst_n`` also resets the port logic of the sampler and L1. They drop their
   outstanding requests, so no response from before a reset reaches the block after
   it.

@@ -372,8 +372,12 @@ once the core domain's acknowledge, synchronized back, is low. The request cross
 into the core domain by handshake, and the core side starts the engines of all
 partitions on a rising edge of the synchronized request. The core side takes the
 reset that leaves with the partition pins, so no start reaches a partition that is
-still in reset. Its request synchronizer is not reset. At the first edge of the
-core side's reset the acknowledge takes the synchronized request as it stands, so
+still in reset. Its request synchronizer is not reset with the core domain, but
+is held clear while ``reg_rst_n`` is low, as a third reset synchronizer takes
+that reset into the core domain. Until the register domain's synchronous reset
+has acted, its flops hold their power-up values and can raise the request, so the
+core side sees a request only from a register domain that has been reset. At the
+first edge of the core side's reset the acknowledge takes the synchronized request as it stands, so
 a request already raised is acknowledged and dropped. A request that rises later
 finds the acknowledge held low, stays raised through the reset, and starts the
 engines once the reset ends. The boundary at the ports is given in the
@@ -417,7 +421,8 @@ Resets
 
 ``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous at the ports.
 Each is released into its domain through a reset synchronizer
-(``sgw_reset_sync``) of two flops. All other registers use a synchronous reset,
+(``sgw_reset_sync``) of two flops. A third one takes ``reg_rst_n`` into the core
+domain for the MBIST request alone. All other registers use a synchronous reset,
 because no ASAP7 scan flop has an asynchronous one. In the test modes the raw port
 reset bypasses the synchronizer. Each partition registers its ``rst_n`` pin before
 use. What each reset does is given in the interface specification, section

@@ -58,9 +58,10 @@ A run is selected by ``test=NAME``. Each run ends with a pass or a failure
 message, and a run that hangs is ended by a watchdog and fails. Every reset
 that the testbench applies lasts at least 16 cycles of its domain's clock (the
 interface specification, section Integration rules), and a shorter one fails
-the run. The design's bench holds the first twelve runs below. The last four
-run as an extra bench of the top's sign-off configuration, built with the define
-``SGW_TB_GATE_PROBES``.
+the run. The design's bench holds the first twelve runs below. The next six run
+as an extra bench of the top's sign-off configuration, built with the define
+``SGW_TB_GATE_PROBES``, and ``power_up`` runs at twelve seeds as a third extra
+bench.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +158,28 @@ run as an extra bench of the top's sign-off configuration, built with the define
        responses, dropped response beats and register accesses. A check bound
        into every clock gate cell fails if the gate holds back an edge of its
        clock.
+   * - mbist_start_in_reset
+     - A ``START`` written at ``reg_clk`` edges 0 to 25 ns after ``core_rst_n``
+       falls, with the reset held 200 cycles, reads 1 in the reset and runs
+       once after the release. A ``START`` taken before a reset is not run
+       after it.
+   * - rsp_after_reset
+     - Both response streams offer a beat whose entry is free, and every EU a
+       descriptor, from the first cycle after core resets of 16, 23 and 30
+       cycles. Both beats are dropped and counted and every message completes.
+   * - power_up
+     - Every flop starts at a random value (the simulator's random reset and
+       a seed of the run's own), with both resets low together. The first
+       ``reg_clk`` edge comes 9 to 10 ns after they fall, ``core_rst_n`` rises
+       after 16 ``core_clk`` cycles and ``reg_rst_n`` after 20 ``reg_clk``
+       cycles, and every EU offers a descriptor from the first cycle after the
+       core release. Each EU's first descriptor is taken at the 9th edge,
+       ``eu<i>_desc_ready`` stays high while the EU has nothing in flight, and
+       1,500 cycles after the release ``MBIST_STATUS`` and ``MBIST_CTRL`` read
+       0, because no ``START`` was written. Eight of the twelve seeds start
+       from a state in which the register domain raises a ``START`` request
+       before its reset has acted. The seeds keep that property only as long
+       as the simulator maps them to the same start values.
 
 Project scripts
 ===============
