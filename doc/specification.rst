@@ -52,8 +52,8 @@ has 3,436 um2 of standard cells, and the Liberty gives its 8 SRAMs 1,835 um2.
 Eight partitions and the top come to about 213,000 cells (8 x 24,493 + 17,010 =
 212,954) and 64 SRAM macros. The first synthesis gave 218,007 cells; clock gates
 in front of the input data registers took the place of their enable multiplexers.
-The reset repairs after the freeze (commit 2fbfdbb) added two registers to the
-top, which has 5,168 flip-flops in the synthesis of run r28.
+The reset repairs after the freeze (commits 2fbfdbb and b3a2364) added four
+registers to the top, which has 5,170 flip-flops in the synthesis of run r29.
 
 The sizing parameter is ``ENTRIES``, the number of in-flight entries in one
 partition's scoreboard (allowed 16 to 48). It is a constant of the package
@@ -550,18 +550,18 @@ Chain length
 
 A chain holds one segment of two partitions and a share of the top's registers.
 At ``ENTRIES`` = 32 a partition has 5,297 flops, or at most 663 per segment, and
-the top 5,168, or at most 162 per chain:
+the top 5,170, or at most 162 per chain:
 
   2 x 663 + 162 = 1,488 flops per chain
 
 This is just inside the limit of 1,500. ``ENTRIES`` = 33 synthesizes to 5,402
-flops per partition and gives (8 x 5,402 + 5,168) / 32 = 1,512 flops per chain,
+flops per partition and gives (8 x 5,402 + 5,170) / 32 = 1,512 flops per chain,
 so ``ENTRIES`` is not raised, although a larger value would bring the cell count
 nearer 229,000. The chain length is recomputed from the synthesized flop count
 whenever ``ENTRIES`` is set.
 
-Phase 0 clocks ``u_partition0``, ``u_partition6`` and the top's 5,168 registers,
-which is 15,772 of 47,584 flops (33%), the largest share on one edge.
+Phase 0 clocks ``u_partition0``, ``u_partition6`` and the top's 5,170 registers,
+which is 15,764 of 47,546 flops (33%), the largest share on one edge.
 
 Floorplan
 =========

@@ -209,7 +209,7 @@ the figure reached.
    * - scan capture simulation
      - loads every chain of the final netlists with the staggered phases, gives
        one capture pulse with the phases aligned and ``scan_en`` low, unloads,
-       and compares each of the 47,544 flops with its D input sampled just
+       and compares each of the 47,546 flops with its D input sampled just
        before the capture edge
    * - four-state reset simulation
      - starts the final netlist from X with idle inputs, applies both resets
