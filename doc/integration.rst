@@ -289,15 +289,15 @@ view costs margin but hides no miss, and may differ by twice as much.
 A view lumps the wires that hang on an input pin inside the block into the
 pin's capacitance and times the block from the pin, so it holds only where the
 input's first cell lies near its pin. At the top, each input whose loads lay
-over 20 um from its pin got a buffer at the pin in the ECO stage (458 inputs
-in the layout of run r28, most of them ``l1_rsp_data`` and ``smp_rsp_data``
+over 20 um from its pin got a buffer at the pin in the ECO stage (426 inputs
+in the layout of run r29, most of them ``l1_rsp_data`` and ``smp_rsp_data``
 bits); every top input's farthest load now lies within 20 um of its pin. In the partition, the inputs whose first cell lies
 40 um or more from the pin read up to 4.8 ps optimistic, where every other
 input reads at most 0.9 ps optimistic.
 
 The differences below are from ``make abstract-check`` on the layouts of run
-r28 (partition DEF 93c0deda32a5, top DEF bebd006690fb) at commit bb7197a, in
-the ``make signoff`` of run r28b. Each is the view's slack less the reference's, where a positive figure means an
+r29 (partition DEF 93c0deda32a5, top DEF 9b983d94573b) at commit 85b609b, in
+the ``make signoff`` of that run. Each is the view's slack less the reference's, where a positive figure means an
 optimistic view. Every part passes.
 
 The router, which writes the views, times the inputs of one gate that carry one
@@ -322,24 +322,24 @@ the router's default and pass.
      - -5.5, +4.8, +4.1 ps
    * - ``abstract-timing``
      - ``sgw``, func, slow, typical, fast
-     - -1.1, -0.9, -0.7 ps
-     - +0.9, +0.8, +0.8 ps
+     - -1.4, -0.9, -0.7 ps
+     - +0.7, +0.7, +0.6 ps
    * - ``abstract-timing``
      - ``sgw``, shift and capture, slow, typical, fast
-     - -1.8, -1.5, -1.1 ps
-     - -1.0, +0.8, +0.8 ps
+     - -1.9, -1.5, -1.1 ps
+     - -0.9, +0.6, +0.6 ps
    * - ``abstract-flat``
      - ``sgw``, func, SS, FF
-     - -2.4, -1.9 ps
-     - +1.2, +2.4 ps
+     - -1.9, -1.2 ps
+     - -1.1, +0.9 ps
    * - ``abstract-flat``
      - ``sgw``, shift, SS, FF
-     - -1.9, -1.2 ps
-     - +1.2, +0.9 ps
+     - -1.8, -1.2 ps
+     - -1.1, +0.9 ps
    * - ``abstract-flat``
      - ``sgw``, capture, SS, FF
-     - -2.4, -1.6 ps
-     - +1.2, +3.5 ps
+     - -1.8, -1.8 ps
+     - -1.1, +1.2 ps
 
 The partition's one view a corner gives the same differences in all three
 modes. ``make abstract-check-bad`` fails each bad view as it must, the

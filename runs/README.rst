@@ -57,6 +57,8 @@ r28   partition sign-off, PASS     +47.2   0     +13.4  \-       0     4,392    
 r28   top       sign-off, OPEN     0       0     +3.0   \-       683   4,476      r28_clean_signoff.rst
 r28b  partition sign-off, PASS     +47.2   0     +13.4  \-       0     4,392      r28_clean_signoff.rst
 r28b  top       sign-off, OPEN     0       0     +3.0   \-       683   4,476      r28_clean_signoff.rst
+r29   partition sign-off, PASS     +47.2   0     +13.4  \-       0     4,392      r29_power_up_mbist.rst
+r29   top       sign-off, OPEN     0       0     +1.0   \-       683   4,463      r29_power_up_mbist.rst
 ===== ========= ================= ======= ===== ====== ======== ===== ========== ===============
 
 Hold is not judged before the clock tree, and DRC not before routing. From r14
@@ -79,6 +81,7 @@ r22   commit 7b4f05d         +38.0   +240.1  +311.9  +713.0  +11.9   +1262.3
 r25   commit a47c509         +37.8   +239.6  +295.8  +736.2  +205.6  +1352.5
 r26   commit 2eb7a75         +39.8   +228.5  +295.2  +735.6  +202.6  +1350.1
 r28   commit 6a7108e         +16.2   +220.6  +296.7  +683.9  +280.0  +1408.8
+r29   commit 85b609b         +31.6   +251.2  +301.7  +726.2  +206.3  +1348.7
 ===== ====================== ======= ======= ======= ======= ======= =======
 
 Pictures
@@ -86,9 +89,9 @@ Pictures
 
 ``sgw_place.png`` and ``sgw_partition_place.png`` are the placed layouts, drawn
 by ``make place-top`` and ``make picture-partition`` and reduced to 1,200
-pixels. ``sgw_final.png`` and ``sgw_partition_final.png`` are the routed layouts
-that sign-off reads, supply straps hidden and the partitions in the top by
-their LEF abstract, drawn by ``make pictures-final`` (copies in
-``build/pictures``), from the layouts of run r28 (commit f3060c3 in the clean
-checkout of that run).
-All four are generated files.
+pixels, the top's from run r29 and the partition's from run r26, whose
+partition layout runs r27 to r29 reproduce. ``sgw_final.png`` and
+``sgw_partition_final.png`` are the routed layouts that sign-off reads,
+supply straps hidden and the partitions in the top by their LEF abstract,
+drawn by ``make pictures-final`` (copies in ``build/pictures``) from the
+layouts of run r29 (commit 85b609b). All four are generated files.

@@ -5,19 +5,19 @@ sgw,bench_idle_start_ns,4938
 sgw,bench_outbound_load_independent_pct,99
 sgw,bench_outbound_load_pct,100
 sgw,bench_response_latency_cycles,7
-sgw,cell_area_um2,4475.89
+sgw,cell_area_um2,4463.26
 sgw,core_area_um2,147144
 sgw,die_area_um2,149024
-sgw,excepted_endpoints,338
+sgw,excepted_endpoints,342
 sgw,exceptions,14
-sgw,hold_slack_ns,0.003037
+sgw,hold_slack_ns,0.001045
 sgw,max_delays_ns,1
 sgw,period_ns,1
-sgw,power_mw,427.867
+sgw,power_mw,427.242
 sgw,setup_slack_ns,0
-sgw,synth_cells,16800
-sgw,timed_endpoints,60485
-sgw,wire_length_um,1.00815e+06
+sgw,synth_cells,16893
+sgw,timed_endpoints,60499
+sgw,wire_length_um,987300
 sgw_partition,bench_cycles,5442
 sgw_partition,bench_idle_end_ns,5338
 sgw_partition,bench_idle_start_ns,4938
