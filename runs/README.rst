@@ -59,6 +59,8 @@ r28b  partition sign-off, PASS     +47.2   0     +13.4  \-       0     4,392    
 r28b  top       sign-off, OPEN     0       0     +3.0   \-       683   4,476      r28_clean_signoff.rst
 r29   partition sign-off, PASS     +47.2   0     +13.4  \-       0     4,392      r29_power_up_mbist.rst
 r29   top       sign-off, OPEN     0       0     +1.0   \-       683   4,463      r29_power_up_mbist.rst
+r29   partition release, PASS     +47.2   0     +13.4  \-       0     4,392      r29_power_up_mbist.rst
+r29   top       release, FAIL     0       0     +1.0   \-       683   4,463      r29_power_up_mbist.rst
 ===== ========= ================= ======= ===== ====== ======== ===== ========== ===============
 
 Hold is not judged before the clock tree, and DRC not before routing. From r14

@@ -137,6 +137,24 @@ markers lie as in run r28:
 
     drc-signoff-markers: PASS, 886 M4.W.3 markers in the windows (308 reports read), 886 on the stripes and 0 off (M4 supply stripes of 64 SRAMs placed); 683 in build/signoff/sgw/drc/violations.txt, 683 on the stripes and 0 off
 
+Release runs
+------------
+
+Both were made after the run in the working tree at commit 1684c53, with
+``build`` linked to the run's build, the locked limits beside the tree and
+``runs/signoff.csv`` holding the run's figures:
+
+- ``signoff run signoff/sgw_partition.toml --release``: SIGNOFF PASS, 29 checks
+  passed, lock included.
+- ``signoff run signoff/sgw.toml --release``: SIGNOFF FAIL, 28 checks passed;
+  failed only ``ir`` and ``drc``, the two ``tool:`` rows, which fail as any
+  open item does under the release bars. Lock, levels and record passed (21
+  figures against ``runs/signoff.csv``).
+
+Release 1.0 is not marked or tagged, since the top does not pass the release
+bars. ``make abstract-check-bad`` in the same build failed every bad view, as
+it must.
+
 Not checked
 -----------
 
