@@ -140,9 +140,9 @@ markers lie as in run r28:
 Release runs
 ------------
 
-Both were made after the run in the working tree at commit 1684c53, with
+Both were made after the run in the working tree at commit 85b609b, with
 ``build`` linked to the run's build, the locked limits beside the tree and
-``runs/signoff.csv`` holding the run's figures:
+``runs/signoff.csv`` holding the run's figures (committed in 434735a):
 
 - ``signoff run signoff/sgw_partition.toml --release``: SIGNOFF PASS, 29 checks
   passed, lock included.
