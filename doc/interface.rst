@@ -663,8 +663,12 @@ reset synchronizers reset synchronously.
      - the register file (``SCRATCH`` keeps its value)
    * - ``reg_rst_n``
      - the registers and the register domain's synchronizers, and a ``START``
-       that the core domain has not taken. No ``START`` is taken while
-       ``reg_rst_n`` is low, so none runs after power-up, whichever reset is
+       that the core domain has not taken. A ``START`` whose request rises (at
+       the ``reg_clk`` edge that ends its ``reg_ack`` cycle) more than 1
+       ``core_clk`` cycle before ``reg_rst_n`` falls runs, one whose request
+       rises more than 2 ``core_clk`` cycles after the fall is dropped, and one
+       between may do either. A request raised from power-up values is
+       dropped, so no ``START`` runs after power-up, whichever reset is
        released first.
      - all traffic, an MBIST run that the core domain has taken, the drop count
        and the MBIST results. ``DROP_COUNT``, ``MBIST_STATUS`` and the fail

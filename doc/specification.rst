@@ -367,22 +367,25 @@ a request and acknowledge handshake.
 MBIST control
 -------------
 
-A write of ``START`` is queued in the register domain and raised as a request
-once the core domain's acknowledge, synchronized back, is low. The request crosses
-into the core domain by handshake, and the core side starts the engines of all
+A write of ``START`` is queued in the register domain and raised as a request once
+the core domain's acknowledge, synchronized back, is low. The request crosses into
+the core domain by handshake, and the core side starts the engines of all
 partitions on a rising edge of the synchronized request. The core side takes the
 reset that leaves with the partition pins, so no start reaches a partition that is
-still in reset. Its request synchronizer is not reset with the core domain, but
-is held clear while ``reg_rst_n`` is low, as a third reset synchronizer takes
-that reset into the core domain. Until the register domain's synchronous reset
-has acted, its flops hold their power-up values and can raise the request, so the
-core side sees a request only from a register domain that has been reset. At the
-first edge of the core side's reset the acknowledge takes the synchronized request as it stands, so
-a request already raised is acknowledged and dropped. A request that rises later
-finds the acknowledge held low, stays raised through the reset, and starts the
-engines once the reset ends. The boundary at the ports is given in the
-interface specification, section Where requests meet. The 8 done bits and 64 fail
-bits are synchronized back into the register domain.
+still in reset. Its request synchronizer is not reset with the core domain. A
+third reset synchronizer takes ``reg_rst_n`` into the core domain and clears the
+request synchronizer from the 3rd ``core_clk`` edge after ``reg_rst_n`` falls to
+the 2nd after it rises. Until the register domain's synchronous reset has acted,
+its flops hold their power-up values and can raise the request, so the core side
+sees a request only from a register domain that has been reset. A request that has
+passed the synchronizer before it is cleared still starts the engines. At the
+first edge of the core side's reset the acknowledge takes the synchronized request
+as it stands, so a request already raised is acknowledged and dropped. A request
+that rises later finds the acknowledge held low, stays raised through the reset,
+and starts the engines once the reset ends. The boundaries at the ports are given
+in the interface specification, sections Resets (``reg_rst_n``) and Where requests
+meet (``core_rst_n``). The 8 done bits and 64 fail bits are synchronized back into
+the register domain.
 
 Scan
 ----
