@@ -91,8 +91,7 @@ Pictures
 
 ``sgw_place.png`` and ``sgw_partition_place.png`` are the placed layouts, drawn
 by ``make place-top`` and ``make picture-partition`` and reduced to 1,200
-pixels, the top's from run r29 and the partition's from run r26, whose
-partition layout runs r27 to r29 reproduce. ``sgw_final.png`` and
+pixels, both from run r29. ``sgw_final.png`` and
 ``sgw_partition_final.png`` are the routed layouts that sign-off reads,
 supply straps hidden and the partitions in the top by their LEF abstract,
 drawn by ``make pictures-final`` (copies in ``build/pictures``) from the
